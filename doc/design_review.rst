@@ -161,7 +161,9 @@ Second round
        whether they crossed, so one applies a message that the other ignored.
      - high
      - No rule withdraws an entry. Both ends always apply the other's message,
-       so crossing flips cancel at both ends and both components are retried.
+       so crossing flips cancel at both ends. The higher-numbered end then
+       stands back (stale) and the lower-numbered end decodes again alone, so
+       the pair does not cross again in the next pass.
      - Bench run ``conflicts``; the model's invariant check on every frame.
    * - S4
      - One end resolves an erasure to 0 while the other flips it, and the

@@ -283,9 +283,12 @@ Incoming messages
 
 A message for local index x with round d is applied at the end of the cycle in
 which it is in the tile's exchange input register: a flip adds d, d^3 and 1 to
-x's S1, S3 and P; every message clears an erasure slot of x that holds d, and
-clears x's stale bit. Messages and commits to the same component in one cycle
-both apply.
+x's S1, S3 and P, and every message clears an erasure slot of x that holds d.
+A flip message sets x's stale bit when x is the higher-numbered end of the bit
+(bit msb(d) of x is 1) and d is in x's flip list of the decode bank at the
+start of the cycle. Every other message clears the stale bit. Messages and
+commits to the same component in one cycle both apply, and the message decides
+the stale bit.
 
 Consistency
 ~~~~~~~~~~~
@@ -296,9 +299,14 @@ holds it. So after all messages are delivered, every component's syndrome
 equals the syndrome of its row in the output. Two ends that commit the same
 flip within an exchange latency of each other both apply the other's message,
 so the bit is left as it was and both syndromes return to their values before
-the two commits. Both components are then dirty again and are retried in a
-later pass. No rule withdraws an entry, because a withdrawal made at one end
-and not the other breaks the invariant.
+the two commits. No rule withdraws an entry, because a withdrawal made at one
+end and not the other breaks the invariant. Instead the higher-numbered end,
+which finds the round of the incoming flip in its own list, becomes stale, and
+only the lower-numbered end decodes again. Its flip corrects the bit, and its
+message clears the higher end's stale bit. Without this, two lightly loaded
+tiles take the same number of cycles for every pass, so the same two ends
+cross again in every pass and the bit is never corrected. The same rule gives
+the lower-numbered end the last word when the two ends of a bit disagree.
 
 Exchange port
 ~~~~~~~~~~~~~

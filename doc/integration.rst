@@ -1,0 +1,42 @@
+Integration notes
+=================
+
+baddeck-fec is delivered as one hard macro, ``baddeck_fec``, with its GDS, an
+abstract LEF, Liberty timing views at the slow and fast corners, the final
+netlist, SPEF and SDC. It contains sixteen copies of the hardened tile
+``fec_tile``, whose own views are delivered too, and three fakeram7_256x256
+SRAMs. This section lists what the surrounding chip must provide.
+
+Clocks
+------
+
+``clk`` must be a 1.0 GHz clock with at most 30 ps of setup uncertainty and
+10 ps of hold uncertainty at the macro pin. ``pclk`` is the APB clock, 100 MHz
+and asynchronous to clk. In scan shift both clocks run at 100 MHz.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` may be asserted asynchronously. Each is synchronized
+inside the macro. rst_n must stay low for at least 8 clk cycles and presetn for
+at least 2 pclk cycles. After rst_n the ingress drops words up to and
+including the first word with TLAST, so the DSP should send one word with
+TLAST, or simply the next frame whose TLAST realigns the ingress, after every
+core reset.
+
+Streams
+-------
+
+Neither stream has TREADY. The DSP drives ``s_axis_*`` with an output delay of
+at most 400 ps at 1.0 GHz, and the PCS takes ``m_axis_*`` with at most 450 ps
+of input delay, from the macro's mean clock arrival. Both streams have their
+pins on the north edge in lane order, with s_axis_tdata[k], s_axis_tuser[k]
+and m_axis_tdata[k] adjacent and lane 0 at the west end, so that the lane
+datapaths of the DSP and the PCS can sit directly above the macro.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` must be 0 in operation. In test mode the reset
+synchronizers are bypassed. The nine scan chains are 0 to 7 on clk and 8 on
+pclk; each clk chain runs through the four chains of two tiles.

@@ -1,0 +1,155 @@
+import random
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+import cases
+import decode
+import fec
+import frame
+import gf
+import params
+from params import P, local_module
+
+component_code = local_module("code")
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def syndrome_of(locators):
+    s1 = 0
+    s3 = 0
+    for value in locators:
+        s1 ^= value
+        s3 ^= gf.CUBE[value]
+    return s1, s3, len(locators) & 1
+
+
+def test_params_come_from_package(tmp_path):
+    source = (ROOT / "rtl" / "fec_pkg.sv").read_text()
+    for name in ("CHIEN_P", "DECODE_LATENCY", "ISSUE_INTERVAL", "QUEUE_DEPTH", "FLIP_LIST_SIZE",
+                 "WINDOW", "MAX_PASSES"):
+        assert f"localparam int {name}" in source
+        assert name in P
+    assert P["CHIEN_CYCLES"] == -(-255 // P["CHIEN_P"])
+    assert P["ISSUE_INTERVAL"] == max(P["CHIEN_CYCLES"], 4)
+    assert P["DECODE_LATENCY"] == P["DECODE_FIXED_DEPTH"] + P["CHIEN_CYCLES"]
+
+    package = tmp_path / "pkg.sv"
+    package.write_text(
+        "package p;\n"
+        "  localparam int A = 'h1F; // hex\n"
+        "  localparam int B = (A + 3) / 4 * 2 - 1;\n"
+        "  localparam int C = (B > A) ? B : A;\n"
+        "  localparam int D = (B > 4) ? B - 4 : 4 - B;\n"
+        "endpackage\n")
+    assert params.read(package) == {"A": 31, "B": 15, "C": 31, "D": 11}
+
+
+def test_field_and_code():
+    assert gf.mul(gf.alpha(200), gf.alpha(100)) == gf.alpha(300)
+    assert all(gf.mul(x, gf.inverse(x)) == 1 for x in range(1, 256))
+    assert component_code.G.shape == (239, 256)
+    assert component_code.K == 28441
+    assert (component_code.M1, component_code.M3, component_code.GENERATOR_POLY) == (0x11D, 0x177, 0x16F63)
+
+
+def test_encoder_frames_are_clean():
+    rng = np.random.default_rng(11)
+    for _ in range(3):
+        array = component_code.random_codeword(rng)
+        assert (array == array.T).all()
+        assert not array.diagonal().any()
+        assert all(s == (0, 0, 0) for s in component_code.frame_syndromes(array))
+
+
+def test_lane_map_is_a_bijection():
+    frame.check_lane_map()
+    rng = np.random.default_rng(12)
+    array = component_code.random_codeword(rng)
+    assert (frame.words_to_array(frame.array_to_words(array)) == array).all()
+
+
+def test_decoder_corrects_within_capacity():
+    rng = random.Random(13)
+    for _ in range(3000):
+        erased = rng.randint(0, 4)
+        errors = rng.randint(0, (4 - erased) // 2)
+        positions = rng.sample(range(1, 256), erased + errors)
+        erasures = positions[:erased]
+        values = [rng.randint(0, 1) for _ in erasures]
+        hard = sorted(positions[erased:], key=lambda value: gf.LOG[value])
+        wrong = [value for value, bit in zip(erasures, values) if bit] + hard
+        result = decode.decode(*syndrome_of(wrong), tuple(erasures))
+        if not wrong and not erasures:
+            continue
+        assert result.ok, (erasures, values, hard, result.reason)
+        assert result.actions == tuple(zip(erasures, values)) + tuple((value, 1) for value in hard)
+
+
+def test_three_errors_are_mostly_vetoed():
+    rng = random.Random(14)
+    trials = 2000
+    vetoed = sum(not decode.decode(*syndrome_of(rng.sample(range(1, 256), 3)), ()).ok for _ in range(trials))
+    assert vetoed >= 0.95 * trials
+
+
+def test_window_corrects_a_single_error():
+    item = cases.Frame(15)
+    item.error(3, 200)
+    item.run()
+    assert item.result.corrected_bits == 1
+    assert item.result.failed_components == 0
+    assert item.residual() == 0
+
+
+def case_frames():
+    folder = ROOT / "tests" / "cases"
+    names = sorted(path.name for path in folder.iterdir() if (path / "frames.hex").exists()) \
+        if folder.exists() else []
+    if names:
+        for name in names:
+            for index, item in enumerate(fec.read_case(folder / name)):
+                yield name, index, item
+        return
+    for name, build in cases.CASES.items():
+        for index, item in enumerate(build()):
+            item.run()
+            yield name, index, {
+                "data": item.data_words, "flags": item.flag_words, "pass_limit": item.pass_limit,
+                "expected": item.result.words, "corrected_bits": item.result.corrected_bits,
+                "failed_components": item.result.failed_components,
+            }
+
+
+def test_invariant_holds_on_the_cases():
+    count = 0
+    for name, index, item in case_frames():
+        result = fec.decode_frame(item["data"], item["flags"], item["pass_limit"], check=True)
+        assert result.words == item["expected"], f"{name} frame {index}"
+        assert result.corrected_bits == item["corrected_bits"], f"{name} frame {index}"
+        assert result.failed_components == item["failed_components"], f"{name} frame {index}"
+        count += 1
+    assert count > 0
+
+
+def test_invariant_check_catches_a_corrupted_output():
+    item = cases.random_frame(16)
+    item.run()
+    out_bits = fec.as_bits(item.result.words)
+    fec.check_invariant(item.result.window, out_bits)
+    out_bits[100, 7] ^= 1
+    with pytest.raises(fec.InvariantError):
+        fec.check_invariant(item.result.window, out_bits)
+
+
+def test_case_rerun_writes_a_trace(tmp_path):
+    folder = tmp_path / "clean"
+    frames = cases.clean_case()
+    for item in frames:
+        item.run()
+    cases.write_case(folder, frames)
+    trace = tmp_path / "clean.trace"
+    assert fec.main(["--case", str(folder), "--trace", str(trace)]) == 0
+    assert trace.read_text().startswith("frame 0")
+    assert (folder / "input.hex").read_text().splitlines()[0] == cases.HEADER
