@@ -1,9 +1,11 @@
 import importlib.util
+import os
 import re
 import sys
 from pathlib import Path
 
-PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "fec_pkg.sv"
+# FEC_PACKAGE points the model at another copy of the package, to test other parameters
+PACKAGE = Path(os.environ.get("FEC_PACKAGE", Path(__file__).resolve().parent.parent / "rtl" / "fec_pkg.sv"))
 
 _DECLARATION = re.compile(r"^\s*localparam\s+int\s+(\w+)\s*=\s*([^;]+);", re.MULTILINE)
 _TOKEN = re.compile(r"\s*(?:(\d*'[hH][0-9a-fA-F_]+)|(\d+)|(\w+)|(>=|<=|==|!=|[-+*/()?:<>]))")

@@ -1,4 +1,8 @@
+import os
 import random
+import re
+import subprocess
+import sys
 from pathlib import Path
 
 import numpy as np
@@ -153,3 +157,20 @@ def test_case_rerun_writes_a_trace(tmp_path):
     assert fec.main(["--case", str(folder), "--trace", str(trace)]) == 0
     assert trace.read_text().startswith("frame 0")
     assert (folder / "input.hex").read_text().splitlines()[0] == cases.HEADER
+
+
+@pytest.mark.parametrize("chien_p", [24, 64])
+def test_other_chien_parallelism(tmp_path, chien_p):
+    source = (ROOT / "rtl" / "fec_pkg.sv").read_text()
+    changed = re.sub(r"localparam int CHIEN_P = \d+;", f"localparam int CHIEN_P = {chien_p};", source)
+    assert changed != source
+    package = tmp_path / "fec_pkg.sv"
+    package.write_text(changed)
+    environment = dict(os.environ, FEC_PACKAGE=str(package))
+    run = subprocess.run([sys.executable, str(ROOT / "model" / "fec.py"), "--case", str(ROOT / "tests" / "cases" / "erasures")],
+                         env=environment, capture_output=True, text=True, cwd=ROOT)
+    # the invariant holds at every parallelism, and the timing changes the outcome of some frames
+    assert "Traceback" not in run.stderr, run.stderr
+    frames = [line for line in run.stdout.splitlines() if line.startswith("frame ")]
+    assert len(frames) == 4
+    assert any("MISMATCH" in line for line in frames), run.stdout
