@@ -6,6 +6,7 @@
     "rtl/apb_slave.sv",
     "rtl/baddeck_fec.sv",
     "rtl/berlekamp_massey.sv",
+    "rtl/butterfly_network.sv",
     "rtl/chien_search.sv",
     "rtl/clock_gate.sv",
     "rtl/commit_control.sv",
@@ -29,8 +30,7 @@
     "rtl/sync_bit.sv",
     "rtl/tile_decode_bank.sv",
     "rtl/tile_receive_bank.sv",
-    "rtl/tile_sequencer.sv",
-    "rtl/xor_butterfly.sv"
+    "rtl/tile_sequencer.sv"
   ],
   "inc": [],
   "clocks": [

@@ -36,6 +36,7 @@
     "files": [
       "rtl/apb_slave.sv",
       "rtl/baddeck_fec.sv",
+      "rtl/butterfly_network.sv",
       "rtl/egress.sv",
       "rtl/exchange_centre.sv",
       "rtl/flip_select.sv",
@@ -47,7 +48,6 @@
       "rtl/round_robin_arbiter.sv",
       "rtl/slice_select.sv",
       "rtl/sync_bit.sv",
-      "rtl/xor_butterfly.sv",
       "tb/baddeck_fec_tb.sv"
     ],
     "inc": [],

@@ -12,7 +12,7 @@ package fec_pkg;
   localparam int CHIEN_P = 32;
   localparam int CHIEN_CYCLES = (255 + CHIEN_P - 1) / CHIEN_P;
   localparam int ISSUE_INTERVAL = (CHIEN_CYCLES > 4) ? CHIEN_CYCLES : 4;
-  localparam int DECODE_FIXED_DEPTH = 11;
+  localparam int DECODE_FIXED_DEPTH = 10;
   localparam int DECODE_LATENCY = DECODE_FIXED_DEPTH + CHIEN_CYCLES;
   localparam int FLIP_LIST_SIZE = 6;
   localparam int QUEUE_DEPTH = 16;

@@ -1,0 +1,135 @@
+module tile_decode_bank
+  import fec_pkg::*;
+  import gf_pkg::*;
+(
+  input  logic                                                  clk,
+  input  logic                                                  reset,
+  input  logic                                                  scan_en,
+
+  // load from the receive bank
+  input  logic                                                  load,
+  input  logic [COMPONENTS_PER_TILE-1:0][7:0]                   load_s1,
+  input  logic [COMPONENTS_PER_TILE-1:0][7:0]                   load_s3,
+  input  logic [COMPONENTS_PER_TILE-1:0]                        load_parity,
+  input  logic [COMPONENTS_PER_TILE-1:0][ERASURE_SLOTS-1:0][7:0] load_slot_round,
+  input  logic [COMPONENTS_PER_TILE-1:0][2:0]                   load_slot_count,
+
+  // exchange input register
+  input  logic                                                  message_valid,
+  input  logic [3:0]                                            message_index,
+  input  logic [7:0]                                            message_round,
+  input  logic                                                  message_flip,
+  input  logic                                                  message_stale,
+
+  // result of the previous cycle's commit decision
+  input  logic                                                  update_valid,
+  input  logic [3:0]                                            update_index,
+  input  logic                                                  update_apply,
+  input  logic [7:0]                                            update_s1,
+  input  logic [7:0]                                            update_s3,
+  input  logic                                                  update_parity,
+  input  logic                                                  update_stale,
+
+  // component read by the sequencer
+  input  logic [3:0]                                            read_index,
+  output logic [7:0]                                            read_s1,
+  output logic [7:0]                                            read_s3,
+  output logic                                                  read_parity,
+  output logic [ERASURE_SLOTS-1:0][7:0]                         read_slot_round,
+  output logic [ERASURE_SLOTS-1:0]                              read_slot_valid,
+
+  output logic [COMPONENTS_PER_TILE-1:0]                        dirty,
+  output logic [COMPONENTS_PER_TILE-1:0]                        stale
+);
+
+  logic [COMPONENTS_PER_TILE-1:0][7:0]                   s1;
+  logic [COMPONENTS_PER_TILE-1:0][7:0]                   s3;
+  logic [COMPONENTS_PER_TILE-1:0]                        parity;
+  logic [COMPONENTS_PER_TILE-1:0][ERASURE_SLOTS-1:0][7:0] slot_round;
+  logic [COMPONENTS_PER_TILE-1:0][ERASURE_SLOTS-1:0]      slot_valid;
+  logic [7:0]                                            message_cube;
+
+  assign message_cube = gf_cube(message_round);
+
+  // The registers take a commit one cycle after its decision. In that cycle every reader
+  // sees the committed values through the same path as the next state.
+  for (genvar x = 0; x < COMPONENTS_PER_TILE; x++) begin : component
+    logic                                message_hit;
+    logic                                update_hit;
+    logic                                update_flip;
+    logic                                gated_clk;
+    logic [7:0]                          s1_q;
+    logic [7:0]                          s3_q;
+    logic                                parity_q;
+    logic [ERASURE_SLOTS-1:0][7:0]       slot_round_q;
+    logic [ERASURE_SLOTS-1:0]            slot_valid_q;
+    logic                                stale_q;
+    logic [7:0]                          s1_now;
+    logic [7:0]                          s3_now;
+    logic                                parity_now;
+    logic [ERASURE_SLOTS-1:0]            slot_valid_now;
+    logic                                stale_now;
+
+    assign message_hit = message_valid & (message_index == 4'(x));
+    assign update_hit = update_valid & (update_index == 4'(x));
+    assign update_flip = update_hit & update_apply;
+
+    clock_gate gate (
+      .clk        (clk),
+      .enable     (reset | load | message_hit | update_hit),
+      .test_enable(scan_en),
+      .gated_clk  (gated_clk)
+    );
+
+    assign s1_now = s1_q ^ ({8{update_flip}} & update_s1);
+    assign s3_now = s3_q ^ ({8{update_flip}} & update_s3);
+    assign parity_now = parity_q ^ (update_flip & update_parity);
+    assign slot_valid_now = slot_valid_q & ~{ERASURE_SLOTS{update_flip}};
+    assign stale_now = update_hit ? update_stale : stale_q;
+
+    always_ff @(posedge gated_clk) begin
+      if (load) begin
+        s1_q <= load_s1[x];
+        s3_q <= load_s3[x];
+        parity_q <= load_parity[x];
+        slot_round_q <= load_slot_round[x];
+      end else begin
+        s1_q <= s1_now ^ ({8{message_hit & message_flip}} & message_round);
+        s3_q <= s3_now ^ ({8{message_hit & message_flip}} & message_cube);
+        parity_q <= parity_now ^ (message_hit & message_flip);
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        slot_valid_q <= '0;
+        stale_q <= 1'b0;
+      end else if (load) begin
+        for (int slot = 0; slot < ERASURE_SLOTS; slot++) begin
+          slot_valid_q[slot] <= load_slot_count[x] > 3'(slot);
+        end
+        stale_q <= 1'b0;
+      end else begin
+        for (int slot = 0; slot < ERASURE_SLOTS; slot++) begin
+          slot_valid_q[slot] <= slot_valid_now[slot] & ~(message_hit && slot_round_q[slot] == message_round);
+        end
+        stale_q <= message_hit ? message_stale : stale_now;
+      end
+    end
+
+    assign s1[x] = s1_now;
+    assign s3[x] = s3_now;
+    assign parity[x] = parity_now;
+    assign slot_round[x] = slot_round_q;
+    assign slot_valid[x] = slot_valid_now;
+    assign stale[x] = stale_now;
+    assign dirty[x] = (|s1_now) | (|s3_now) | parity_now;
+  end
+
+  assign read_s1 = s1[read_index];
+  assign read_s3 = s3[read_index];
+  assign read_parity = parity[read_index];
+  assign read_slot_round = slot_round[read_index];
+  assign read_slot_valid = slot_valid[read_index];
+
+endmodule
