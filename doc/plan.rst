@@ -448,10 +448,10 @@ The bounds, for back-to-back frames (T of frame n + 1 is at least T + 255):
 Counted from the cycle in which the last word is on s_axis to the cycle in
 which the first word is on m_axis, the latency is L + 1 = 261 cycles, within
 the limit of 280. The window holds
-``WINDOW`` - ``DECODE_LATENCY`` = 231 issue cycles. With ``CHIEN_P`` = 32 a
-component occupies the pipeline for ``ISSUE_INTERVAL`` = 8 cycles, so a tile can
-decode up to 29 components in one frame, for example all 16 in the first pass
-and 13 more in later passes.
+``WINDOW`` - ``DECODE_LATENCY`` = 229 issue cycles. With ``CHIEN_P`` = 24 a
+component occupies the pipeline for ``ISSUE_INTERVAL`` = 11 cycles, so a tile
+can decode up to 21 components in one frame, for example all 16 in the first
+pass and 5 more in later passes.
 
 Clocks, resets and modes
 ------------------------
@@ -546,12 +546,27 @@ Parameters
 ================== ====== ===================================================
 parameter          value  meaning
 ================== ====== ===================================================
-CHIEN_P            32     Chien positions a cycle (24 to 64)
-CHIEN_CYCLES       8      ceil(255 / CHIEN_P)
-ISSUE_INTERVAL     8      cycles between issues, max(CHIEN_CYCLES, 4)
-DECODE_LATENCY     19     issue to commit
+CHIEN_P            24     Chien positions a cycle (24 to 64)
+CHIEN_CYCLES       11     ceil(255 / CHIEN_P)
+ISSUE_INTERVAL     11     cycles between issues, max(CHIEN_CYCLES, 4)
+DECODE_LATENCY     21     issue to commit, 10 + CHIEN_CYCLES
 FLIP_LIST_SIZE     6      rounds in one component's flip list
 QUEUE_DEPTH        16     exchange messages queued in one tile
 WINDOW             250    decode window
 LATENCY            260    last word in to first word out
 ================== ====== ===================================================
+
+Size and the choice of CHIEN_P
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the tile (flow/synth.tcl, ASAP7 at SS) gave 40,026
+cells at ``CHIEN_P`` = 32 and 38,712 at 24, of which 4,824 are flops. The
+largest parts are the decode bank (8,100 cells), the flip lists (7,500), the
+commit control (4,400), the receive bank (4,300), the Berlekamp-Massey unit
+(3,900) and the Chien search (3,400). ``CHIEN_P`` moves only the Chien search,
+so 24, the lowest accepted value, brings the tile nearest the estimate of
+24,000 cells, which it still exceeds by 61%. The state of two banks of 16
+components, with four erasure slots and six flip-list entries each, was not in
+the estimate. The top's own logic is about 27,500 cells against an estimate of
+16,000, most of it in the per-tile lane networks of ingress (11,000) and egress
+(8,400). Neither level is padded or cut to meet its estimate.

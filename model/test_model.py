@@ -159,7 +159,7 @@ def test_case_rerun_writes_a_trace(tmp_path):
     assert (folder / "input.hex").read_text().splitlines()[0] == cases.HEADER
 
 
-@pytest.mark.parametrize("chien_p", [24, 64])
+@pytest.mark.parametrize("chien_p", [value for value in (24, 32, 64) if value != P["CHIEN_P"]][:2])
 def test_other_chien_parallelism(tmp_path, chien_p):
     source = (ROOT / "rtl" / "fec_pkg.sv").read_text()
     changed = re.sub(r"localparam int CHIEN_P = \d+;", f"localparam int CHIEN_P = {chien_p};", source)

@@ -9,7 +9,7 @@ package fec_pkg;
   localparam int ERASURE_SLOTS = 4;
 
   // decode pipeline
-  localparam int CHIEN_P = 32;
+  localparam int CHIEN_P = 24;
   localparam int CHIEN_CYCLES = (255 + CHIEN_P - 1) / CHIEN_P;
   localparam int ISSUE_INTERVAL = (CHIEN_CYCLES > 4) ? CHIEN_CYCLES : 4;
   localparam int DECODE_FIXED_DEPTH = 10;
