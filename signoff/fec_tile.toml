@@ -19,3 +19,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the RTL's flops and are stitched after placement"
+
+# port budgets of the tile, derived from the top's pipeline (see the constraints document)
+[[timing.port]]
+name = ["exchange_grant"]
+input_pct = [0.0, 85.0]
+
+[[timing.port]]
+name = ["exchange_out_*"]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+input_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0

@@ -1,0 +1,168 @@
+Floorplan
+=========
+
+The die is a rectangle 1.2 times as wide as it is high, long edge north. From
+north to south it holds the north band, the 4 x 4 array of tiles and a south
+strip. The sizes below follow from the tile's cell area, so the scripts derive
+them on every run (``flow/floorplan_tile.tcl``, ``flow/floorplan_top.tcl``)
+from the settings in ``flow/settings.tcl``. The measured figures below come
+from the flow on the RTL of this revision and move with it.
+
+Tile
+----
+
+The tile's core is sized so that its scan netlist and its taps fill 58% of it.
+Synthesis buffers are removed first, and the estimate of the taps counts two
+end caps and one tap every 25 um in each row. The core is then shaped so that
+the top's die comes out at the target aspect:
+
+* width: 4 tiles, 3 channels of 12 um, 6 um on each side of the array and the
+  top's 0.54 um core inset,
+* height: 4 tiles, 5 channels (three between rows, one under the band, one
+  over the south strip), a 96 um band and a 12 um strip.
+
+With W = 4w + 49.08 and H = 4h + 169.08 (w and h the tile's outer width and
+height), W = 1.2 H and a given tile area, w follows from a quadratic. The
+width is then rounded to 4 mod 8 sites (a multiple of 0.054 um that is 0.024
+mod 0.048 um), so that the M5 pins of mirrored copies fall on the top's
+tracks, and the height to whole rows. The core is inset by 1.08 um from the
+tile's edge.
+
+===================== ====================================
+tile figure           measured
+===================== ====================================
+cells                 38,712 after synthesis, 4,824 flops
+outline               127.224 x 73.710 um
+utilization           57.8% at the floorplan, 59.3% placed
+===================== ====================================
+
+Pins are on M4 and M5, evenly spread along each edge:
+
+========= ===== ===================================================================
+edge      layer ports
+========= ===== ===================================================================
+north     M5    word_data[x], word_flag[x] and flip_bits[x] for x = 0 to 7, then
+                word_valid, word_first, word_last, word_round, flip_request_valid,
+                flip_request_round, then the triplets for x = 8 to 15
+east      M4    exchange_out_*, exchange_grant, exchange_in_*
+south     M5    scan_in, scan_en, test_mode, tile_index, pass_limit, reset, clk,
+                failed_valid, failed_count, scan_out
+========= ===== ===================================================================
+
+Its grid is M1 and M2 rails and M5 straps of 0.12 um at a pitch of 2.976 um,
+which are its supply pins. Signals route on M2 to M5.
+
+Top
+---
+
+The array is 4 tile widths, 3 channels and 6 um on each side. Tile corners
+lie on a grid of 0.432 um in x and 2.16 um in y, which keeps the tiles' M4 and
+M5 pins on the top's tracks and their edges on the rows, so the column and row
+pitches are rounded down and every channel is at most 12 um. The height is the
+width over 1.2, rounded to rows, and what is left above the array and one
+channel is the band.
+
+===================== ====================================
+top figure            measured
+===================== ====================================
+die                   558.036 x 464.940 um
+band                  101.52 um
+channels              11.880 um between columns, 10.530 um between rows
+===================== ====================================
+
+Tile t sits in column t[3:2], under its own 32 lanes, and in row t[1:0] counted
+from the band down. The floorplan reads t from the ties on each tile's
+tile_index pins. The west half is placed R0 and the east half MY, so that the
+exchange ports of both middle columns face the vertical centre channel, which
+holds the exchange with the horizontal centre channel.
+
+Band
+~~~~
+
+The band holds the stream registers along the north edge and the three SRAMs
+standing upright at its floor. Their M4 pins lie on one long edge. Rotated,
+they would lie along a horizontal edge inside the SRAM's M4 obstruction, so
+the SRAMs stay R0 or MY with their pins facing sideways into the band's logic.
+Buffer 0 faces west, buffer 1 faces west into a 16 um gap between it and
+buffer 0, and buffer 2 is mirrored, back to back with buffer 1, facing east.
+The gap lies on the die's centre line.
+
+The band's height is set by the SRAMs (84 um and a 1.08 um keep-out on each
+side) and by the nets that cross its vertical centre line:
+
+=========================================== =====
+nets across the centre line                 count
+=========================================== =====
+write data, every lane to all three SRAMs   256
+read data to the lanes of the other half    192
+ingress partner network, h[3] stage         256
+egress partner network, h[3] stage          128
+total                                       832
+=========================================== =====
+
+Per um of band height the horizontal layers offer 27.8 M2 tracks, 20.8 on M4
+and 15.6 on M6. Counting 30% of M2 (cell pins and rails), 60% of M4, and 60% of
+the M6 tracks that the M8 straps' via stacks leave (two 1.6 um straps every
+10 um take 32%), about 27 tracks per um are usable, so the cut needs 31 um of
+band. With the gap on the centre line, the cut crosses about 100 um of logic,
+about 2,700 tracks. A cut through an SRAM has only M6 over 84 um and the
+strip above it, about 1,000 tracks, and carries only the nets of the lanes on
+its far side, fewer than 500. The band is therefore as high as the SRAMs, their
+keep-outs and a strip of about 12 um for the stream registers require. The
+flow's setting of 96 um shapes the tile, and the band takes what the rounding
+of the die leaves over it (101.52 um in the measured run). Global routing of the top
+must confirm that the band has no overflow.
+
+North pins, on M5, run s_axis_tdata[k], s_axis_tuser[k], m_axis_tdata[k] from
+lane 0 at the west end to lane 127 at the east, followed by s_axis_tvalid,
+s_axis_tlast, m_axis_tvalid and m_axis_tlast. South pins hold the APB ports in
+the west half, clk and rst_n at the middle, where the clock enters, and the
+test ports in the east half.
+
+Keep-outs and taps
+~~~~~~~~~~~~~~~~~~
+
+Every macro has a hard placement blockage 1.08 um wider on each side, and the
+rows are cut back by the same distance. Taps go every 25 um in every row, with
+no minimum row width, so the short rows in the channels get taps too.
+
+Power grid
+~~~~~~~~~~
+
+====== =============== ============ ========== ====================================
+layer  use             width        pitch      connects to
+====== =============== ============ ========== ====================================
+M1, M2 rails           0.018 um     row        each other and M5
+M5     straps          0.12 um      10.8 um    M8 (band, channels, strip)
+M5     tile pins       0.12 um      2.976 um   M8
+M5     SRAM straps     0.12 um      2.976 um   SRAM M4 pins and M8
+M8     mesh            1.6 um       10 um      M5 through M6 and M7, M9
+M9     mesh, pins      1.6 um       10 um      M8
+====== =============== ============ ========== ====================================
+
+The via arrays between M6 and M7 use a cut pitch of 0.078 um and those between
+M8 and M9 one of 0.114 um, because the kit's defaults break the cut spacing
+rules. Bumps are 50 um apart for each rail, VSS offset by 25 um in x and y
+from VDD, with 16 um pads. The grid stage writes one feed point on every M9
+strap of the bump's rail under each pad, at the pad's centre, into
+``build/flow/baddeck_fec/power_sources.toml``, for the drop analysis. The drop
+limits are 2.5% at the top and 0.5% in the tile.
+
+Scan
+----
+
+Every flop but the reset synchronizers (the only flops with an asynchronous
+reset) is replaced by its scan twin, SDFH for DFFHQN and SDFL for DFFLQN, after
+synthesis and before the tile's outline is sized. The chains are stitched
+after global placement:
+
+* tile: four chains, each over a quarter of the flops by x, running up and
+  down in 5 um bands, from scan_in[i] to scan_out[i];
+* top: chains 0 to 7 each over an eighth of the clk flops by x, then through
+  the four chains of tile 2j and of tile 2j + 1, to scan_out[j]; chain 8 over
+  the pclk flops.
+
+SDFH has only QN, so data inverts at every stage. Falling-edge flops lead a
+chain. The first stage of a synchronizer, a flop fed by a flop of the other
+clock, is followed directly by its second stage, so that it drives nothing
+else.

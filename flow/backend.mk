@@ -1,0 +1,94 @@
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT = klayout -zz
+SIGNOFF_JOBS ?= 6
+BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
+MODES := func shift
+
+TILE_FINAL := $(TILE_OUT)/final
+TILE_FINAL_VIEWS := $(TILE_FINAL)/$(TILE).lef $(VIEW_CORNERS:%=$(TILE_FINAL)/$(TILE)_%.lib)
+
+.PHONY: tile-cts tile-grt tile-route tile-final tile-final-views tile-final-check \
+  top-cts top-grt top-route top-final top-final-check signoff-run
+
+# Stages from the clock tree to the layout, the same at both levels.
+# $(1) is the level's folder, $(2) the files that only the top reads, and
+# $(3) the LEF and GDS files that the top's stream adds.
+define backend_stages
+$(1)/5_1_cts.hash: $(1)/4_place.odb $(2) FORCE
+	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/cts.tcl $$(SDC))
+$(1)/5_1_cts.odb: $(1)/5_1_cts.hash
+	$$(call run_stage,5_1_cts,$$(OPENROAD) flow/cts.tcl)
+
+$(1)/5_2_grt.hash: $(1)/5_1_cts.odb $(2) FORCE
+	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/global_route.tcl $$(SDC))
+$(1)/5_2_grt.odb: $(1)/5_2_grt.hash
+	$$(call run_stage,5_2_grt,$$(OPENROAD) flow/global_route.tcl)
+
+$(1)/5_3_route.hash: $(1)/5_2_grt.odb $(2) FORCE
+	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/route.tcl $$(SDC))
+$(1)/5_3_route.odb: $(1)/5_3_route.hash
+	$$(call run_stage,5_3_route,$$(OPENROAD) flow/route.tcl)
+
+$(1)/6_final.hash: $(1)/5_3_route.odb $(2) FORCE
+	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/finish.tcl)
+$(1)/6_final.odb: $(1)/6_final.hash
+	$$(call run_stage,6_final,$$(OPENROAD) flow/finish.tcl)
+$(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.odb
+
+$(1)/6_final.gds: $(1)/6_final.def flow/stream.py $(3)
+	$$(call run_stage,6_stream,$$(KLAYOUT) -rd design=$$(DESIGN) -rd def_file=$$< \
+	  -rd lef_files="$$(KIT_LEFS) $$(filter %.lef,$(3))" -rd gds_files="$$(KIT_GDS)" \
+	  -rd block_gds="$$(filter %.gds,$(3))" -rd black_boxes="fakeram.*" \
+	  -rd tech_file=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out_file=$$@ -r flow/stream.py)
+
+$(1)/final.png: $(1)/6_final.gds flow/picture.py
+	$$(call run_stage,6_picture,$$(KLAYOUT) -rd gds=$$< -rd layers=$$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd out_file=$$@ -r flow/picture.py)
+
+# timing after routing, one mode a session
+$(1)/reports/6_final_%_slack.txt: $(1)/6_final.spef constraints/$(notdir $(1)).sdc flow/final_report.tcl $(2)
+	$$(call run_stage,6_report_$$*,env SIGNOFF_MODE=$$* $$(OPENROAD) flow/final_report.tcl)
+endef
+
+$(eval $(call backend_stages,$(TILE_OUT),,))
+$(eval $(call backend_stages,$(TOP_OUT),$(TILE_FINAL_VIEWS),$(TILE_FINAL)/$(TILE).lef $(TILE_OUT)/6_final.gds))
+
+# views of the final tile, one corner a session
+$(TILE_FINAL)/views.hash: $(TILE_OUT)/6_final.odb $(TILE_OUT)/6_final.spef FORCE
+	$(call hash_inputs,$(TILE_OUT)/6_final.odb $(TILE_OUT)/6_final.spef $(BACKEND_COMMON) flow/final_views.tcl $(SDC))
+$(TILE_FINAL)/$(TILE).lef: $(TILE_FINAL)/views.hash
+	$(call run_stage,views_lef,$(OPENROAD) flow/final_views.tcl)
+$(TILE_FINAL)/$(TILE)_%.lib: $(TILE_FINAL)/views.hash
+	$(call run_stage,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/final_views.tcl)
+
+# targets
+define final_files
+$(1)/6_final.gds $(1)/final.png $(MODES:%=$(1)/reports/6_final_%_slack.txt)
+endef
+
+tile-cts: $(TILE_OUT)/5_1_cts.odb
+tile-grt: $(TILE_OUT)/5_2_grt.odb
+tile-route: $(TILE_OUT)/5_3_route.odb
+tile-final: $(call final_files,$(TILE_OUT))
+tile-final-views: $(TILE_FINAL_VIEWS)
+tile-final-check: tile-final
+	$(MAKE) --no-print-directory tile-check CHECK_STAGE=6_final
+
+top-cts: $(TOP_OUT)/5_1_cts.odb
+top-grt: $(TOP_OUT)/5_2_grt.odb
+top-route: $(TOP_OUT)/5_3_route.odb
+top-final: $(call final_files,$(TOP_OUT))
+top-final-check: top-final
+	$(MAKE) --no-print-directory top-check CHECK_STAGE=6_final
+
+# sign-off of both levels, the top even when the tile fails
+signoff-run: tile-final tile-final-views top-final
+	@status=0; \
+	$(SIGNOFF) run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TILE) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || status=1; \
+	exit $$status
+
+signoff: signoff-run

@@ -1,0 +1,83 @@
+source flow/load.tcl
+
+set corners {SS FF}
+set layers [expr {$design eq $tile ? $tile_layers : $top_layers}]
+set top_layer [lindex $layers 1]
+
+# clock tree and repair
+set clock_buffer BUFx12_ASAP7_75t_L
+set hold_margin 8.0
+
+# routing
+set routing_adjustment 0.25
+set route_iterations 64
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# The kit ships two FF files of the RVT simple cells. Sign-off reads the older
+# one, so the flow drops the newer.
+proc kit_liberty {corner} {
+  return [lsearch -all -inline -not [liberty_files $corner] *_250407.lib.gz]
+}
+
+proc read_corners {} {
+  global corners platform sram_lib design tile corner_roles
+  source $platform/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [kit_liberty $corner] {
+      read_liberty -corner $corner $lib
+    }
+    if {$design ne $tile} {
+      read_liberty -corner $corner $sram_lib
+      read_liberty -corner $corner $::env(TILE_VIEWS)/${tile}_[dict get $corner_roles $corner].lib
+    }
+  }
+}
+
+proc load_stage {stage} {
+  global dont_use layers max_fanout
+  load_design $stage
+  read_corners
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  set_wire_parasitics
+  set_routing_layers -signal [join $layers -] -clock M4-[lindex $layers 1]
+  set_dont_use $dont_use
+  set_max_fanout $max_fanout [current_design]
+}
+
+# worst setup and hold slack and their totals at each corner, in ps
+proc report_corners {stage} {
+  global corners reports
+  set lines {}
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    set line [list $stage $corner]
+    foreach check {max min} {
+      lappend line [sta::format_time [sta::worst_slack_scene $scene $check] 1]
+      lappend line [sta::format_time [sta::total_negative_slack_scene_cmd $scene $check] 1]
+    }
+    lappend lines [join $line " "]
+  }
+  set report_file [open $reports/${stage}_slack.txt w]
+  puts $report_file "stage corner setup_wns setup_tns hold_wns hold_tns"
+  foreach line $lines {
+    puts $report_file $line
+    puts "slack: $line"
+  }
+  close $report_file
+}
+
+proc report_paths {stage} {
+  global reports corners
+  set file $reports/${stage}_paths.txt
+  file delete $file
+  foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {fanout slew cap} -digits 1 >> $file
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {fanout slew cap} -digits 1 >> $file
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_clock_skew -digits 1 >> $file
+}

@@ -1,0 +1,114 @@
+source flow/load.tcl
+
+read_technology
+read_timing_views $timing_corner
+read_verilog $out/1_synth.v
+link_design $design
+read_constraints $::env(SDC)
+
+# synthesis buffers go, the placer buffers for its own wires
+remove_buffers
+
+source flow/scan_swap.tcl
+
+# outline
+# The core takes the scan netlist and its taps at the target utilization. Its
+# shape lets four columns and four rows of tiles, their channels, the north
+# band and the south strip fill a die of the target aspect.
+set block [ord::get_db_block]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / 1e6}]
+set margin_x [expr {3 * $channel + 2 * $array_margin + 2 * $top_inset}]
+set margin_y [expr {5 * $channel + $strip_height + $band_height + 2 * $top_inset}]
+set excess [expr {$die_aspect * $margin_y + 4 * $die_aspect * 2 * $tile_inset - 4 * 2 * $tile_inset - $margin_x}]
+
+set core_area [expr {$cell_area / $tile_utilization}]
+foreach pass {1 2} {
+  set core_width [expr {($excess + sqrt($excess ** 2 + 16 * 4 * $die_aspect * $core_area)) / 8}]
+  set core_height [expr {$core_area / $core_width}]
+  set rows [expr {$core_height / $row_height}]
+  set taps [expr {$rows * (ceil($core_width / $tap_distance) + 2)}]
+  set core_area [expr {($cell_area + $taps * $tap_area) / $tile_utilization}]
+}
+
+# a width of 4 mod 8 sites puts the pins of mirrored copies on the top's tracks
+set sites [expr {8 * round(($core_width + 2 * $tile_inset) / $site_width / 8.0 - 0.5) + 4}]
+set width [expr {$sites * $site_width}]
+set height [expr {round(($core_height + 2 * $tile_inset) / $row_height) * $row_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $tile_inset $tile_inset [expr {$width - $tile_inset}] [expr {$height - $tile_inset}]]
+source $platform/openRoad/make_tracks.tcl
+
+# pins
+# Words and flip bits sit on the north edge, interleaved by local index as the
+# slices arrive from the band, with the round and the flags in the middle.
+# Exchange ports face east and the static and test ports south.
+suppress_message PPL 70
+proc spread_pins {names side layer} {
+  global width height pin_depth tile_inset
+  set count [llength $names]
+  set along [expr {$side eq "east" ? $height : $width}]
+  set step [expr {($along - 2 * $tile_inset) / $count}]
+  set position [expr {$tile_inset + $step / 2}]
+  foreach name $names {
+    switch $side {
+      north { set location [list $position $height]; set size [list 0.024 $pin_depth] }
+      south { set location [list $position 0]; set size [list 0.024 $pin_depth] }
+      east { set location [list $width $position]; set size [list $pin_depth 0.024] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+}
+
+proc bus {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+set north {}
+for {set x 0} {$x < 8} {incr x} {
+  lappend north "word_data\[$x\]" "word_flag\[$x\]" "flip_bits\[$x\]"
+}
+lappend north word_valid word_first word_last {*}[bus word_round 8]
+lappend north flip_request_valid {*}[bus flip_request_round 8]
+for {set x 8} {$x < 16} {incr x} {
+  lappend north "word_data\[$x\]" "word_flag\[$x\]" "flip_bits\[$x\]"
+}
+spread_pins $north north M5
+
+set east [list exchange_out_valid {*}[bus exchange_out_tile 4] {*}[bus exchange_out_index 4] \
+  {*}[bus exchange_out_round 8] exchange_out_flip exchange_grant \
+  exchange_in_valid {*}[bus exchange_in_index 4] {*}[bus exchange_in_round 8] exchange_in_flip]
+spread_pins $east east M4
+
+set south [list {*}[bus scan_in 4] scan_en test_mode {*}[bus tile_index 4] {*}[bus pass_limit 3] \
+  reset clk failed_valid {*}[bus failed_count 5] {*}[bus scan_out 4]]
+spread_pins $south south M5
+
+set placed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] ne "NONE"} {
+    incr placed
+  }
+}
+if {$placed != [llength [$block getBTerms]]} {
+  error "floorplan: [expr {[llength [$block getBTerms]] - $placed}] ports have no pin"
+}
+
+# taps
+# Every row gets taps, short ones too, so that no cell is beyond the tap distance.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -row_min_width 0
+
+report_area $reports/2_floorplan_area.txt
+puts [format "floorplan: tile %.3f x %.3f um, %s" $width $height [exec cat $reports/2_floorplan_area.txt]]
+write_db $out/2_floorplan.odb

@@ -1,0 +1,25 @@
+source flow/backend.tcl
+
+load_stage 5_1_cts
+set_global_routing_layer_adjustment [join $layers -] $routing_adjustment
+
+pin_access -bottom_routing_layer [lindex $layers 0] -top_routing_layer $top_layer
+global_route -congestion_report_file $reports/5_2_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners 5_2_grt_routed
+
+# repair on the routed wires
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repaired.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_corners 5_2_grt
+report_paths 5_2_grt
+report_area $reports/5_2_grt_area.txt
+puts "grt: [exec cat $reports/5_2_grt_area.txt]"
+write_db $out/5_2_grt.odb

@@ -1,0 +1,70 @@
+source flow/load.tcl
+load_design 2_floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# rails on M1 and M2, M5 straps over the band and the strips, and an M8 and M9
+# mesh that reaches down to every M5 strap, the tiles' own too
+set_voltage_domain -name Core -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains Core -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $top_strap_width -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] \
+  -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# the kit's default V6 and V8 arrays break the cut spacing rules
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# tiles: their M5 straps are their supply pins
+define_pdn_grid -name tiles -macro -cells $tile -voltage_domains Core -grid_over_pg_pins
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# srams: M5 straps across the M4 supply pins
+define_pdn_grid -name srams -macro -cells $sram -voltage_domains Core -grid_over_boundary \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid srams -layer M5 -width $top_strap_width -spacing 0.072 -pitch $tile_strap_pitch -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen
+check_supply
+
+# feed points for drop analysis: on every M9 strap of a rail that passes under
+# one of its bumps' pads, at the pad's centre row
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set sources [open $out/power_sources.toml w]
+foreach net {VDD VSS} offset [list 0.0 [expr {$bump_pitch / 2}]] {
+  set points {}
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+      }
+    }
+  }
+  set straps [lsort -unique -real $straps]
+  for {set y [expr {$bump_pitch / 2 + $offset}]} {$y < [$die yMax] / 1000.0} {set y [expr {$y + $bump_pitch}]} {
+    for {set x [expr {$bump_pitch / 2 + $offset}]} {$x < [$die xMax] / 1000.0} {set x [expr {$x + $bump_pitch}]} {
+      foreach strap $straps {
+        if {abs($strap - $x) <= $bump_pad / 2} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap $y]
+        }
+      }
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+  puts "pdn: $net fed at [llength $points] points"
+}
+close $sources
+
+write_db $out/3_pdn.odb
