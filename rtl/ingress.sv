@@ -44,6 +44,8 @@ module ingress
   logic [TILES-1:0][15:0] partner_groups;
   logic [TILES-1:0][15:0] partner;
   logic [TILES-1:0][15:0] own;
+  logic [TILES-1:0][15:0] slice_data;
+  logic [TILES-1:0][15:0] slice_flag;
   logic                   stage_valid;
   logic                   stage_first;
   logic                   stage_last;
@@ -137,14 +139,16 @@ module ingress
     write_data <= interleaved;
   end
 
-  // partner groups by h of the word's round
+  // partner groups by h of the word's round, straight from the input register
   butterfly_network #(
     .WIDTH(16)
   ) partner_network (
-    .data_in(write_data),
-    .select({{16{stage_round[7]}}, {16{stage_round[6]}}, {16{stage_round[5]}}, {16{stage_round[4]}}}),
+    .data_in(interleaved),
+    .select({{16{round[7]}}, {16{round[6]}}, {16{round[5]}}, {16{round[4]}}}),
     .data_out(partner_groups)
   );
+
+  assign own = write_data;
 
   // word control, one cycle behind the input register
   always_ff @(posedge clk) begin
@@ -178,21 +182,20 @@ module ingress
 
   always_ff @(posedge clk) begin
     word_round <= stage_round;
-    own <= write_data;
     partner <= partner_groups;
   end
 
-  // network selects, one cycle ahead
+  // network selects, one cycle ahead of the slice
   // between tiles the upper tile of the pair permutes by l and the lower one
   // swaps halves. inside the tile component x takes lane x ^ (x[m] ? l : 0)
   // with bit m = msb(l) removed, and each stage rewrites one index bit from
   // bit 0 up, the same in every tile.
   always_comb begin
-    if (stage_round[3]) begin
+    if (round[3]) begin
       low_msb = 2'd3;
-    end else if (stage_round[2]) begin
+    end else if (round[2]) begin
       low_msb = 2'd2;
-    end else if (stage_round[1]) begin
+    end else if (round[1]) begin
       low_msb = 2'd1;
     end else begin
       low_msb = 2'd0;
@@ -202,9 +205,9 @@ module ingress
   for (genvar z = 0; z < 16; z++) begin : node
     localparam logic [3:0] POSITION = 4'(z);
 
-    assign inside_next[0][z] = (low_msb == 2'd0) ? (POSITION[0] ^ POSITION[1]) : (POSITION[low_msb] & stage_round[0]);
-    assign inside_next[1][z] = (low_msb <= 2'd1) ? (POSITION[1] ^ POSITION[2]) : (POSITION[low_msb] & stage_round[1]);
-    assign inside_next[2][z] = (low_msb <= 2'd2) ? (POSITION[2] ^ POSITION[3]) : (POSITION[3] & stage_round[2]);
+    assign inside_next[0][z] = (low_msb == 2'd0) ? (POSITION[0] ^ POSITION[1]) : (POSITION[low_msb] & round[0]);
+    assign inside_next[1][z] = (low_msb <= 2'd1) ? (POSITION[1] ^ POSITION[2]) : (POSITION[low_msb] & round[1]);
+    assign inside_next[2][z] = (low_msb <= 2'd2) ? (POSITION[2] ^ POSITION[3]) : (POSITION[3] & round[2]);
   end
 
   for (genvar t = 0; t < TILES; t++) begin : tile_shift
@@ -214,22 +217,22 @@ module ingress
     logic [3:0] value;
 
     always_comb begin
-      if (stage_round[7]) begin
+      if (round[7]) begin
         upper = INDEX[3];
-      end else if (stage_round[6]) begin
+      end else if (round[6]) begin
         upper = INDEX[2];
-      end else if (stage_round[5]) begin
+      end else if (round[5]) begin
         upper = INDEX[1];
       end else begin
-        upper = stage_round[4] & INDEX[0];
+        upper = round[4] & INDEX[0];
       end
     end
 
     always_comb begin
-      if (stage_round[7:4] == 4'd0) begin
+      if (round[7:4] == 4'd0) begin
         value = 4'd0;
       end else if (upper) begin
-        value = stage_round[3:0];
+        value = round[3:0];
       end else begin
         value = 4'd8;
       end
@@ -239,12 +242,12 @@ module ingress
   end
 
   always_ff @(posedge clk) begin
-    same <= stage_round[7:4] == 4'd0;
+    same <= round[7:4] == 4'd0;
     shift <= shift_next;
     inside_select <= inside_next;
   end
 
-  // slice of each tile into its input register
+  // slice of each tile, registered ahead of the long wire to its input register
   for (genvar t = 0; t < TILES; t++) begin : tile_slice
     slice_select select (
       .same(same),
@@ -252,9 +255,14 @@ module ingress
       .inside_select(inside_select),
       .own(own[t]),
       .partner(partner[t]),
-      .data(word_data[t]),
-      .flag(word_flag[t])
+      .data(slice_data[t]),
+      .flag(slice_flag[t])
     );
+  end
+
+  always_ff @(posedge clk) begin
+    word_data <= slice_data;
+    word_flag <= slice_flag;
   end
 
 endmodule
