@@ -1,0 +1,19 @@
+Runs
+====
+
+Every run that decided something, at both levels. Timing is at SS (0.63 V,
+100 C) with 5% derates and 30 ps of setup uncertainty; before the clock tree
+the clocks are ideal. Areas are standard-cell areas without fill or taps.
+
+=== ========================= =========== ============ ======== ========= ========= ========== ===== ====================
+id  run                       level       stage        WNS (ps) TNS (ps)  hold (ps) overflow   DRC   area
+=== ========================= =========== ============ ======== ========= ========= ========== ===== ====================
+r01 first synthesis, P = 32   fec_tile    synthesis    n/a      n/a       n/a       n/a        n/a   40,026 cells
+r01 first synthesis, P = 24   fec_tile    synthesis    n/a      n/a       n/a       n/a        n/a   38,712 cells
+r01 first synthesis           baddeck_fec synthesis    n/a      n/a       n/a       n/a        n/a   27,502 own cells
+r02 model, workload frames    model       decode       n/a      n/a       n/a       n/a        n/a   8 of 8 frames clean
+r03 tile placement            fec_tile    detail place +4.2     0.0       not run   not run    n/a   5,308 um2, 59.3%
+r04 top placement             baddeck_fec detail place -42.7    -266.9    not run   not run    n/a   4,427 um2, 63.0% [1]_
+=== ========================= =========== ============ ======== ========= ========= ========== ===== ====================
+
+.. [1] Top utilization counts the sixteen tiles and three SRAMs as macros.
