@@ -74,6 +74,7 @@
       "+test=burst",
       "+test=conflicts",
       "+test=fliplist",
+      "+test=directed",
       "+test=passes",
       "+test=framing",
       "+test=core_reset +seed=5",

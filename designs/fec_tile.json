@@ -48,6 +48,7 @@
       "rtl/round_robin_arbiter.sv",
       "rtl/slice_select.sv",
       "rtl/sync_bit.sv",
+      "tests/top/models/fakeram7_256x256.sv",
       "tb/baddeck_fec_tb.sv"
     ],
     "inc": [],
@@ -56,7 +57,18 @@
     ],
     "instance": "dut.tile[0].fec_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps +seed=3",
+      "+test=erasures",
+      "+test=burst",
+      "+test=conflicts",
+      "+test=fliplist",
+      "+test=directed",
+      "+test=passes",
+      "+test=framing",
+      "+test=core_reset +seed=5",
+      "+test=apb_reset",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -408,10 +408,13 @@ def ring(item, members):
 
 # the owner flips four erasures, then flips back bits of a hidden weight-6 pattern as its
 # partners correct them, and has no flip list room left for its third commit
-def fliplist_frame(seed):
+def fliplist_frame(seed, owner_tile=None):
     item = Frame(seed)
     rng = item.rng
     tiles = [int(t) for t in rng.permutation(TILES)]
+    if owner_tile is not None:
+        tiles.remove(owner_tile)
+        tiles.insert(0, owner_tile)
     owner_tile, late_tile = tiles[0], tiles[1]
     quiet = tiles[2:]
     owner = start_of(owner_tile)
@@ -475,6 +478,151 @@ def erasures_case():
     return frames
 
 
+# directed paths of single units
+
+# four components with every pair between them in error have three errors each and never decode
+def stuck_pool(item, tiles, clusters):
+    rng = item.rng
+    pool = []
+    while len(pool) < 4 * clusters:
+        members = [component(int(tile), int(rng.integers(PER_TILE))) for tile in rng.choice(tiles, 4, replace=False)]
+        if set(members) & set(pool):
+            continue
+        for number, a in enumerate(members):
+            for b in members[number + 1:]:
+                item.error(a, b)
+        pool += members
+    return pool
+
+
+# every other end is stuck, so the erasure decodes of the chosen tiles alone decide the output
+def decisive_frame(seed, tiles):
+    item = Frame(seed)
+    rng = item.rng
+    pool = stuck_pool(item, [tile for tile in range(TILES) if tile not in tiles], 4)
+    for tile in tiles:
+        for index in range(PER_TILE):
+            owner = component(tile, index)
+            erased = int(rng.integers(1, SLOTS + 1))
+            errors = int(rng.integers(0, (SLOTS - erased) // 2 + 1))
+            others = [int(other) for other in rng.choice(pool, erased + errors, replace=False)]
+            for other in others[:erased]:
+                if rng.integers(2):
+                    item.error(owner, other, flagged=True)
+                else:
+                    item.flag(owner, other)
+            for other in others[erased:]:
+                item.error(owner, other)
+    item.notes.append(f"erasure decodes of tiles {', '.join(map(str, tiles))} against stuck ends")
+    return item
+
+
+# the first commit of every start component flips two erased errors and resolves two erasures,
+# so resolutions pass through the first entries of every queue
+def queue_frame(seed):
+    item = Frame(seed)
+    rng = item.rng
+    used = set(start_of(tile) for tile in range(TILES))
+    for tile in range(TILES):
+        owner = start_of(tile)
+        others = []
+        while len(others) < SLOTS:
+            other = int(rng.integers(COMPONENTS))
+            if other // PER_TILE != tile and other not in used:
+                used.add(other)
+                others.append(other)
+        others.sort(key=lambda other: owner ^ other)
+        for other in others[:2]:
+            item.error(owner, other, flagged=True)
+        for other in others[2:]:
+            item.flag(owner, other)
+    item.notes.append("every start component pushes flip, flip, resolution, resolution")
+    return item
+
+
+# one correctable component in each even tile, seven places after the pointer start, with its
+# other end stuck; the pointer returns to it while it is in the pipeline
+def busy_frame(seed):
+    item = Frame(seed, pass_limit=3)
+    lone = list(range(0, TILES, 2))
+    pool = stuck_pool(item, list(range(1, TILES, 2)), 4)
+    others = [int(other) for other in item.rng.choice(pool, len(lone), replace=False)]
+    for tile, other in zip(lone, others):
+        item.error(component(tile, (tile + 7) % PER_TILE), other)
+    item.notes.append("one component in each even tile, reached again while in flight")
+    return item
+
+
+# start components of three consecutive tiles send two flips each to the tile three below the
+# first, so its round-robin pointer passes the last source and wraps to the first two
+def arbiter_frame(seed):
+    item = Frame(seed)
+    rng = item.rng
+    for first in range(0, TILES - 1, 3):
+        destination = (first - 3) % TILES
+        indices = [int(index) for index in rng.permutation(PER_TILE)]
+        for number, source in enumerate(range(first, first + 3)):
+            for index in indices[2 * number:2 * number + 2]:
+                item.error(start_of(source), component(destination, index))
+    item.notes.append("three sources a destination, in increasing tile order")
+    return item
+
+
+# a start component resolves two erasures after flipping two erased errors that the start
+# components of higher tiles flip in the same cycle; the flips cross, and the lower end decodes
+# the two rounds again with its erasure slots cleared
+def crossing_frame(seed, pairs):
+    item = Frame(seed)
+    rng = item.rng
+    used = set(start_of(tile) for tile in range(TILES))
+    for tile, highers in pairs:
+        owner = start_of(tile)
+        crossing = [start_of(higher) for higher in highers]
+        last = max(owner ^ other for other in crossing)
+        resolved = []
+        while len(resolved) < 2:
+            other = int(rng.integers(COMPONENTS))
+            if other not in used and other // PER_TILE != tile and owner ^ other > last:
+                used.add(other)
+                resolved.append(other)
+        for other in crossing:
+            item.error(owner, other, flagged=True)
+        for other in resolved:
+            item.flag(owner, other)
+    return item
+
+
+# owners at local indices 6 and 12 fill their lists; the fifth entry holds a round with bit 5 set
+def owner_fliplist_frames():
+    frames = []
+    for owner_tile in (6, 12):
+        for seed in range(5000 + 100 * owner_tile, 5100 + 100 * owner_tile):
+            item = fliplist_frame(seed, owner_tile)
+            item.run()
+            listed = item.result.window.state.flips[item.owner]
+            if item.stats.get("discard_fliplist") and len(listed) >= 5 and listed[4] & 0x20:
+                item.notes.append(f"component {item.owner} runs out of flip list room")
+                frames.append(item)
+                break
+        else:
+            raise RuntimeError(f"no full flip list for an owner in tile {owner_tile}")
+    return frames
+
+
+def directed_case():
+    frames = [busy_frame(9000), queue_frame(9100), arbiter_frame(9200), decisive_frame(9300, [0, 12]),
+              decisive_frame(9301, [0, 5]), crossing_frame(9400, [(0, (8, 9)), (3, (10, 11))])]
+    for item in frames:
+        item.run()
+    frames += owner_fliplist_frames()
+    if not frames[0].stats.get("wait_pipeline"):
+        raise RuntimeError("no component was reached again while in flight")
+    if frames[5].stats.get("double_commit", 0) < 4:
+        raise RuntimeError("the erased errors did not cross")
+    frames[5].notes.append("directed: " + RULES["double_commit"])
+    return frames
+
+
 CASES = {
     "workload": lambda: workload_case(1000, 8),
     "gaps": lambda: workload_case(2100, 4),
@@ -484,6 +632,7 @@ CASES = {
     "fliplist": fliplist_case,
     "passes": passes_case,
     "clean": clean_case,
+    "directed": directed_case,
 }
 
 

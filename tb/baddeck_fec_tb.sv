@@ -12,6 +12,7 @@ module baddeck_fec_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int APB_RESET_CYCLES = 2;
   localparam int APB_TIMEOUT = 64;
+  localparam int APB_MIN_EDGES = 4;
   localparam int COUNT_SLACK = 16;
   localparam real PCLK_PERIOD = 10.0;
   localparam real PCLK_OFFSET = 3.3;
@@ -326,7 +327,6 @@ module baddeck_fec_tb;
   typedef struct {
     int tag;
     int last_cycle;
-    bit optional;
   } expect_t;
 
   expect_t expected_frames[$];
@@ -343,14 +343,12 @@ module baddeck_fec_tb;
   int model_count;
   int model_tag;
   bit model_consistent;
-  bit next_frame_optional;
   logic [2:0] control_value;
   bit control_known;
 
   task automatic core_reset_applied();
     model_aligned = 1'b0;
     model_count = 0;
-    next_frame_optional = 1'b0;
     count_events.delete();
     control_value = CONTROL_RESET;
     core_resets++;
@@ -371,13 +369,9 @@ module baddeck_fec_tb;
     end
     entry.tag = item.tag;
     entry.last_cycle = cycle;
-    entry.optional = next_frame_optional;
     expected_frames.push_back(entry);
-    if (!next_frame_optional) begin
-      count_event(FRAMES_COUNTER, cycle, 1);
-      count_event(FAILED_COUNTER, cycle + 257, frame_failed(item.tag));
-    end
-    next_frame_optional = 1'b0;
+    count_event(FRAMES_COUNTER, cycle, 1);
+    count_event(FAILED_COUNTER, cycle + 257, frame_failed(item.tag));
   endtask
 
   task automatic ingress_model(input item_t item);
@@ -471,15 +465,10 @@ module baddeck_fec_tb;
       s_axis_tuser = random_lanes();
     end
 
-    // a word in the first cycle after a core reset may be taken or dropped
-    if (have_item && item.valid && rst_n) begin
-      if (cycle > release_cycle + 1) begin
-        ingress_model(item);
-      end else if (cycle == release_cycle + 1 && item.last) begin
-        model_aligned = 1'b1;
-        model_count = 0;
-        next_frame_optional = 1'b1;
-      end
+    // the core stays in reset until the second clock edge with rst_n high, so the word in
+    // the first cycle after the release is dropped
+    if (have_item && item.valid && rst_n && cycle > release_cycle + 1) begin
+      ingress_model(item);
     end
   endtask
 
@@ -500,7 +489,6 @@ module baddeck_fec_tb;
   expect_t current_frame;
   int out_word;
   int frames_out;
-  int frames_absent;
   int first_out_cycle;
   int last_out_cycle;
   int latency_min;
@@ -571,22 +559,13 @@ module baddeck_fec_tb;
       if (latency > latency_max) begin
         latency_max = latency;
       end
-      if (current_frame.optional) begin
-        count_event(FRAMES_COUNTER, current_frame.last_cycle, 1);
-        count_event(FAILED_COUNTER, current_frame.last_cycle + 257, frame_failed(current_frame.tag));
-      end
       out_word = 0;
       check_output_word();
     end
 
     if (expected_frames.size() > 0 && cycle >= expected_frames[0].last_cycle + PORT_LATENCY) begin
-      if (expected_frames[0].optional) begin
-        void'(expected_frames.pop_front());
-        frames_absent++;
-      end else begin
-        fail($sformatf("%s: no output word in cycle %0d, %0d cycles after its last input word",
-                       frame_name(expected_frames[0].tag), cycle, PORT_LATENCY));
-      end
+      fail($sformatf("%s: no output word in cycle %0d, %0d cycles after its last input word",
+                     frame_name(expected_frames[0].tag), cycle, PORT_LATENCY));
     end
 
     if (!rst_n) begin
@@ -688,6 +667,12 @@ module baddeck_fec_tb;
       end
     end
 
+    // The request toggles at the first edge of the access phase, and the acknowledge then
+    // passes two pclk flops, so PREADY cannot be seen before the fourth edge.
+    if (!aborted && waited - 1 < APB_MIN_EDGES) begin
+      fail($sformatf("PREADY at pclk edge %0d of the access phase for a %s of %s, before the acknowledge can cross",
+                     waited - 1, write ? "write" : "read", register_name(address)));
+    end
     apb_pclk_cycles = waited;
     apb_ready_cycle = cycle;
     if (!aborted) begin
@@ -977,7 +962,6 @@ module baddeck_fec_tb;
     int first_tag;
     int second_tag;
     int resets;
-    int absent;
     int delay;
     logic [2:0] value;
     logic [2:0] control_after;
@@ -991,13 +975,14 @@ module baddeck_fec_tb;
     first_tag = tag_of(0, random_range(0, slot_frames[0] - 1));
     second_tag = tag_of(0, random_range(0, slot_frames[0] - 1));
     resets = core_resets + 1;
-    absent = frames_absent;
     control_after = CONTROL_RESET;
     when = $sformatf("after core reset %0d", round);
 
-    // traffic after the reset, starting in the first cycle after it ends
+    // traffic after the reset, starting in the first cycle after it ends. A TLAST in that
+    // cycle is dropped, and one in the next cycle is taken and aligns the ingress.
     push_after_reset = 1'b1;
     if (first_last) begin
+      push_junk(1'b1);
       push_junk(1'b1);
       push_frame(first_tag);
       push_frame(second_tag);
@@ -1069,10 +1054,6 @@ module baddeck_fec_tb;
     end
 
     wait_outputs();
-    if (first_last) begin
-      $display("core reset %0d: the word with TLAST in the first cycle after the reset was %0s",
-               round, frames_absent == absent ? "taken" : "dropped");
-    end
     read_expect(CONTROL_ADDR, 32'(control_after), when);
     check_counters(when);
   endtask
@@ -1369,17 +1350,14 @@ module baddeck_fec_tb;
     model_count = 0;
     model_tag = -1;
     model_consistent = 1'b0;
-    next_frame_optional = 1'b0;
     control_value = CONTROL_RESET;
     control_known = 1'b1;
     monitor_on = 1'b0;
     reset_seen = 1'b0;
     current_frame.tag = 0;
     current_frame.last_cycle = 0;
-    current_frame.optional = 1'b0;
     out_word = -1;
     frames_out = 0;
-    frames_absent = 0;
     first_out_cycle = -1;
     last_out_cycle = -1;
     latency_min = 32'h7fffffff;
@@ -1443,7 +1421,7 @@ module baddeck_fec_tb;
 
     case (test_name)
       "workload": run_back_to_back("workload", 1'b1);
-      "erasures", "burst", "conflicts", "fliplist": run_back_to_back(test_name, 1'b0);
+      "erasures", "burst", "conflicts", "fliplist", "directed": run_back_to_back(test_name, 1'b0);
       "gaps": run_gaps();
       "passes": run_passes();
       "framing": run_framing();
