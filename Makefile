@@ -1,8 +1,8 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
-JOBS ?= 4
+JOBS ?= 8
 
-.PHONY: all cases cases-check model-test bench early ci signoff clean
+.PHONY: all cases cases-check model-test unit bench early ci signoff clean
 
 all: cases flow
 
@@ -22,15 +22,20 @@ cases-check: cases
 model-test:
 	$(PYTHON) -m pytest -q model
 
+# the project's own unit checks of the tile and the top
+unit:
+	THREADS=$(JOBS) bash tests/tile/run.sh
+	$(MAKE) -C tests/top THREADS=$(JOBS)
+
 bench:
-	$(SIGNOFF) run signoff/fec_tile.toml --only lock,design,bench -j $(JOBS) --out build/signoff/fec_tile.bench
-	$(SIGNOFF) run signoff/baddeck_fec.toml --only lock,design,bench -j $(JOBS) --out build/signoff/baddeck_fec.bench
+	$(SIGNOFF) run signoff/fec_tile.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/fec_tile.bench
+	$(SIGNOFF) run signoff/baddeck_fec.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/baddeck_fec.bench
 
 early: tile-global top-synth
 	$(SIGNOFF) run signoff/fec_tile.toml --early build/flow/fec_tile/4_1_global.odb -j $(JOBS) --out build/signoff/fec_tile.early
 	$(SIGNOFF) run signoff/baddeck_fec.toml --early build/flow/baddeck_fec/1_synth.v -j $(JOBS) --out build/signoff/baddeck_fec.early
 
-ci: model-test cases-check bench flow-ci early
+ci: model-test cases-check unit bench flow-ci flow-check-bad early
 
 clean:
 	rm -rf build/*
