@@ -7,6 +7,7 @@ JOBS ?= 8
 all: cases flow
 
 -include flow/flow.mk
+-include flow/picture/picture.mk
 -include flow/backend.mk
 
 # expected outputs follow the model and the parameters by content

@@ -1,0 +1,3 @@
+source flow/settings.tcl
+read_db $::env(DATABASE)
+write_def $::env(DEF)

@@ -3,23 +3,50 @@
 baddeck-fec is the inner forward error correction decoder of one 106.25 Gb/s
 lane: an extended half-product code with errors-and-erasures BCH(256,239)
 components over GF(2^8), decoded iteratively by sixteen copies of a hardened
-decoder tile that trade corrections through a central exchange. It is built
-for ASAP7 at 1.0 GHz, with AXI4-Stream data ports, an APB register slave and
-three 256 x 256 frame buffer SRAMs.
+decoder tile (`fec_tile`) that trade corrections through a central exchange.
+The top level (`baddeck_fec`) holds the AXI4-Stream ports, three 256 x 256
+frame buffer SRAMs, the exchange, the frame schedule and an APB register slave.
+It is built for ASAP7 at 1.0 GHz.
 
-The design is **not signed off**. See *Status* below.
+![placed top level](runs/top_placed.png)
+
+The design is **not signed off**. Both levels are placed; the clock tree,
+routing and the first whole sign-off runs are the next work (see *Status*).
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | not yet measured | |
-| throughput | at least 106.25 Gb/s | not yet measured | |
-| latency | at most 280 cycles, same for every frame | not yet measured | |
+| information throughput | at least 106.25 Gb/s | 111.53 Gb/s (K = 28,441 bits each 255 cycles) | bench run workload, 60a5c8a |
+| latency, last word in to first word out | at most 280 cycles, the same for every frame | 261 cycles, spread 0 | bench run workload, 60a5c8a |
+| core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | WNS +4.2 ps placed, ideal clocks | r03, 693b49e |
+| core clock, top | 1.0 GHz at SS | WNS -42.7 ps placed, ideal clocks | r04, 693b49e |
+| tile size | about 24,000 cells | 38,712 cells at CHIEN_P = 24 | r01, 196c468 |
+| top own size | about 16,000 cells | 27,502 cells | r01, c4a9911 |
+| tile utilization | 58% | 57.8% floorplan, 59.3% placed | r03 |
+| die | 1.2:1, long edge north | 558.0 x 464.9 um, 1.200 | r04 |
+| channels between tiles | at most 12 um | 11.88 um (columns), 10.53 um (rows) | r04 |
+| SLVT share | at most 25% of cells | 3.4% tile, 1.0% top (synthesis) | r01 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 28 and 15, tile 28 and 16 | sign-off mutants, 60a5c8a |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off coverage, 60a5c8a |
+| static IR drop, hold at FF, DRC, LVS, exchange latency after layout | see the limits | not yet measured | |
+
+The run records are in [runs/](runs/index.rst).
 
 ## Status
 
-Work in progress.
+Closed: the specification with its review table, the reference model, the RTL
+of both levels, the testbench (12 runs, all passing), the constraints of both
+modes, and the flow of both levels through placement with its checks. The
+sign-off command's lock, design, bench, coverage and mutants checks pass at
+both levels, and its early constraint checks pass on the placed tile and the
+synthesized top.
+
+Open: clock trees, routing, GDS and the whole sign-off runs of both levels,
+with the project's own checks that need a layout (scan flush, four-state
+simulation, flat timing, exchange latency, clock slew). Both levels exceed
+their cell estimates (tile by 61%, top by 72%); the reasons are in the
+specification's section on the choice of CHIEN_P and in run r01.
 
 ## Use
 
@@ -28,15 +55,24 @@ The test command is
     make ci
 
 It runs the reference model's tests, checks that the testbench's expected
-outputs are up to date, and runs the sign-off command's lock, design and bench
-checks on both levels, the flow of the tile through placement with its
-constraint checks, and the early constraint checks of both levels.
+outputs are up to date with the model and `rtl/fec_pkg.sv`, runs the unit
+checks of the tile and the top, runs the sign-off command's lock, design,
+bench, coverage and mutants checks on both levels, takes the tile through
+global placement with its constraint and floorplan checks (and shows the
+floorplan check refusing a damaged tile), and runs the early sign-off checks
+on the placed tile and the synthesized top.
 
-Tools: the installed `signoff` command, Yosys (with read_slang), OpenROAD,
-Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy and pytest, and the
-ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
+Other targets: `make cases` regenerates the expected outputs, `make flow`
+builds both levels through placement, and `make signoff` rebuilds every level
+and runs sign-off. A stage reruns only when the content of its inputs changes.
+`build/` may be a link to a cache folder.
 
-## Layout of the repository
+Tools: the installed `signoff` command, Yosys with read_slang, OpenROAD,
+Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy and pytest (CI
+installs python3-pytest), and the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME/platforms/asap7`.
+
+## Repository
 
 | folder | contents |
 | --- | --- |
@@ -44,8 +80,9 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | tb/ | self-checking top-level testbench |
 | model/ | bit-exact, cycle-accurate reference model and case generator |
 | tests/cases/ | testbench inputs and expected outputs, generated by `make cases` |
-| constraints/ | SDC by level and mode |
+| tests/tile/, tests/top/ | unit checks of the tile and the top |
+| constraints/ | SDC of both levels, modes func and shift |
 | flow/ | Yosys and OpenROAD scripts, one per stage, driven by make |
 | signoff/ | sign-off configuration and open items |
-| doc/ | specification, interface, design review, constraints and floorplan |
+| doc/ | specification, interface, design review, constraints, floorplan, integration notes |
 | runs/ | table of runs and records of the runs that decided something |
