@@ -103,8 +103,8 @@ First round
      - medium
      - The reformulated inversionless form, whose loop is one multiply and one
        add.
-     - Placed timing of the tile at the slow corner, with the loop's path in
-       the run record.
+     - Placed timing of the tile at the slow corner: the worst path into the
+       unit has +136.7 ps (run record r03). After routing: *full pass*.
    * - R10
      - Rotated SRAMs put their M4 pins on a horizontal edge inside the M4
        obstruction, so the pins cannot be reached.

@@ -16,6 +16,12 @@ commit_control/update_index to failed_count       +19.6 ps 20
 commit_control/update_index to the trackers       +24.0 ps 21
 ================================================= ======== =====
 
+The Berlekamp-Massey loop, the case of the design review's finding R9, is not
+critical. The worst path into the unit (stage_valid through five fan-out
+buffers, the AND plane of a GF multiply, four XNOR levels and the update mux
+into theta[16], 17 cells) has +136.7 ps, read on the placed tile with
+placement parasitics at SS by report_checks to the unit's cells.
+
 The exchange grant arrives at 85% of the period by the tile's budget, so only
 its boundary register is left. The two commit_control paths are deeper than
 the aim of 12 to 14 levels and will lose slack to the clock tree.

@@ -799,7 +799,7 @@ module baddeck_fec_tb;
     end
   endtask
 
-  // sequencing helpers
+  // sequencing tasks
 
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
