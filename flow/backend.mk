@@ -49,7 +49,7 @@ $(1)/final.png: $(1)/6_final.gds flow/picture.py
 	  -rd out_file=$$@ -r flow/picture.py)
 
 # timing after routing, one mode a session
-$(1)/reports/6_final_%_slack.txt: $(1)/6_final.spef constraints/$(notdir $(1)).sdc flow/final_report.tcl $(2)
+$(1)/6_final_%.timing: $(1)/6_final.spef constraints/$(notdir $(1)).sdc flow/final_report.tcl $(2)
 	$$(call run_stage,6_report_$$*,env SIGNOFF_MODE=$$* $$(OPENROAD) flow/final_report.tcl)
 endef
 
@@ -64,9 +64,23 @@ $(TILE_FINAL)/$(TILE).lef: $(TILE_FINAL)/views.hash
 $(TILE_FINAL)/$(TILE)_%.lib: $(TILE_FINAL)/views.hash
 	$(call run_stage,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/final_views.tcl)
 
+# The design checks hold for the final database too. The floorplan checks
+# hold the placed utilization, which the tree and the repairs have raised.
+tile-final-check top-final-check: export CHECK_STAGE := 6_final
+tile-final-check: export DESIGN := $(TILE)
+tile-final-check: export OUT := $(TILE_OUT)
+tile-final-check: export SDC := constraints/$(TILE).sdc
+top-final-check: export DESIGN := $(TOP)
+top-final-check: export OUT := $(TOP_OUT)
+top-final-check: export SDC := constraints/$(TOP).sdc
+define final_check
+	@$(OPENROAD) flow/check/design.tcl > $(OUT)/logs/check_design_6_final.log 2>&1; status=$$?; \
+	grep -E "^check" $(OUT)/logs/check_design_6_final.log; exit $$status
+endef
+
 # targets
 define final_files
-$(1)/6_final.gds $(1)/final.png $(MODES:%=$(1)/reports/6_final_%_slack.txt)
+$(1)/6_final.gds $(1)/final.png $(MODES:%=$(1)/6_final_%.timing)
 endef
 
 tile-cts: $(TILE_OUT)/5_1_cts.odb
@@ -75,14 +89,14 @@ tile-route: $(TILE_OUT)/5_3_route.odb
 tile-final: $(call final_files,$(TILE_OUT))
 tile-final-views: $(TILE_FINAL_VIEWS)
 tile-final-check: tile-final
-	$(MAKE) --no-print-directory tile-check CHECK_STAGE=6_final
+	$(call final_check)
 
 top-cts: $(TOP_OUT)/5_1_cts.odb
 top-grt: $(TOP_OUT)/5_2_grt.odb
 top-route: $(TOP_OUT)/5_3_route.odb
 top-final: $(call final_files,$(TOP_OUT))
 top-final-check: top-final
-	$(MAKE) --no-print-directory top-check CHECK_STAGE=6_final
+	$(call final_check)
 
 # sign-off of both levels, the top even when the tile fails
 signoff-run: tile-final tile-final-views top-final

@@ -13,7 +13,10 @@ set routing_adjustment 0.25
 set route_iterations 64
 
 # fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 
 # The kit ships two FF files of the RVT simple cells. Sign-off reads the older
 # one, so the flow drops the newer.
@@ -49,8 +52,11 @@ proc load_stage {stage} {
 }
 
 # worst setup and hold slack and their totals at each corner, in ps
-proc report_corners {stage} {
+proc report_corners {stage {file ""}} {
   global corners reports
+  if {$file eq ""} {
+    set file $reports/${stage}_slack.txt
+  }
   set lines {}
   foreach corner $corners {
     set scene [sta::find_scene $corner]
@@ -61,7 +67,7 @@ proc report_corners {stage} {
     }
     lappend lines [join $line " "]
   }
-  set report_file [open $reports/${stage}_slack.txt w]
+  set report_file [open $file w]
   puts $report_file "stage corner setup_wns setup_tns hold_wns hold_tns"
   foreach line $lines {
     puts $report_file $line

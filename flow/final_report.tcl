@@ -10,5 +10,5 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
-report_corners 6_final_$mode
+report_corners 6_final_$mode $out/6_final_$mode.timing
 report_paths 6_final_$mode

@@ -2,15 +2,14 @@ source flow/backend.tcl
 
 load_design 5_3_route
 read_corners
+report_area $reports/6_final_area.txt
+puts "final: [exec cat $reports/6_final_area.txt]"
 
 # every row filled, then every new supply pin on its net
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_supply
-
-report_area $reports/6_final_area.txt
-puts "final: [exec cat $reports/6_final_area.txt]"
 
 # The database and the DEF go out before extraction, which drops the router's patches.
 write_db $out/6_final.odb

@@ -39,7 +39,8 @@ define run_stage
 endef
 
 export THREADS RTL_FILES
-export TILE_VIEWS := $(TILE_OUT)
+# the top reads the views of the routed tile
+export TILE_VIEWS := $(TILE_OUT)/final
 $(TILE_OUT)/% tile-check: export DESIGN := $(TILE)
 $(TOP_OUT)/% top-check: export DESIGN := $(TOP)
 $(TILE_OUT)/% tile-check: export OUT := $(TILE_OUT)
@@ -89,7 +90,7 @@ $(TOP_OUT)/1_synth.v: $(TOP_OUT)/1_synth.hash
 	@rm -rf $(@D)/tmp && mkdir -p $(@D)/tmp
 	$(call run_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
 
-$(TOP_OUT)/2_floorplan.hash: $(TOP_OUT)/1_synth.v $(TILE_OUT)/$(TILE).lef $(TILE_OUT)/$(TILE)_slow.lib FORCE
+$(TOP_OUT)/2_floorplan.hash: $(TOP_OUT)/1_synth.v $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_slow.lib FORCE
 	$(call hash_inputs,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/floorplan_top.tcl flow/scan_swap.tcl $(SDC))
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_floorplan.hash
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan_top.tcl)
@@ -99,7 +100,7 @@ $(TOP_OUT)/3_pdn.hash: $(TOP_OUT)/2_floorplan.odb FORCE
 $(TOP_OUT)/3_pdn.odb: $(TOP_OUT)/3_pdn.hash
 	$(call run_stage,3_pdn,$(OPENROAD) flow/pdn_top.tcl)
 
-$(TOP_OUT)/4_1_global.hash: $(TOP_OUT)/3_pdn.odb $(TILE_OUT)/$(TILE)_slow.lib FORCE
+$(TOP_OUT)/4_1_global.hash: $(TOP_OUT)/3_pdn.odb $(TILE_VIEWS)/$(TILE)_slow.lib FORCE
 	$(call hash_inputs,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/place_global.tcl flow/scan_stitch.tcl $(SDC))
 $(TOP_OUT)/4_1_global.odb: $(TOP_OUT)/4_1_global.hash
 	$(call run_stage,4_1_global,$(OPENROAD) flow/place_global.tcl)

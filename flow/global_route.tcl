@@ -3,7 +3,7 @@ source flow/backend.tcl
 load_stage 5_1_cts
 set_global_routing_layer_adjustment [join $layers -] $routing_adjustment
 
-pin_access -bottom_routing_layer [lindex $layers 0] -top_routing_layer $top_layer
+pin_access
 global_route -congestion_report_file $reports/5_2_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners 5_2_grt_routed

@@ -5,6 +5,16 @@ view = pya.LayoutView()
 view.load_layout(gds, True)
 view.load_layer_props(layers)
 view.max_hier()
+
+# routing metal and the outline only, which the cells' base layers would hide
+shown = {(number, 0) for number in (20, 30, 40, 50, 60, 70, 80, 90)} | {(235, 0)}
+entry = view.begin_layers()
+while not entry.at_end():
+    properties = entry.current()
+    properties.visible = (properties.source_layer, properties.source_datatype) in shown
+    view.set_layer_properties(entry, properties)
+    entry.next()
+
 view.zoom_fit()
 view.save_image(out_file, 2000, 1700)
 print(f"picture: {out_file}")

@@ -6,7 +6,7 @@ if {![grt::have_routes]} {
 }
 
 detailed_route -output_drc $reports/5_3_route_drc.rpt -output_maze $reports/5_3_maze.log \
-  -bottom_routing_layer [lindex $layers 0] -top_routing_layer $top_layer \
+  \
   -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1
 
 set violations 0

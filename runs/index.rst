@@ -14,6 +14,7 @@ r01 first synthesis           baddeck_fec synthesis    n/a      n/a       n/a   
 r02 model, workload frames    model       decode       n/a      n/a       n/a       n/a        n/a   8 of 8 frames clean
 r03 tile placement            fec_tile    detail place +4.2     0.0       not run   not run    n/a   5,308 um2, 59.3%
 r04 top placement             baddeck_fec detail place -42.7    -266.9    not run   not run    n/a   4,427 um2, 63.0% [1]_
+r05 tile first full pass      fec_tile    sign-off     -9.1     -9.1      +0.1      0          0     5,495 um2, 61.8%
 === ========================= =========== ============ ======== ========= ========= ========== ===== ====================
 
 .. [1] Top utilization counts the sixteen tiles and three SRAMs as macros.

@@ -20,9 +20,9 @@ name = "fakeram7_256x256"
 
 [[macro]]
 name = "fec_tile"
-lef = "build/flow/fec_tile/fec_tile.lef"
+lef = "build/flow/fec_tile/final/fec_tile.lef"
 gds = "build/flow/fec_tile/6_final.gds"
-lib = { slow = "build/flow/fec_tile/fec_tile_slow.lib", fast = "build/flow/fec_tile/fec_tile_fast.lib", typical = "build/flow/fec_tile/fec_tile_typical.lib" }
+lib = { slow = "build/flow/fec_tile/final/fec_tile_slow.lib", fast = "build/flow/fec_tile/final/fec_tile_fast.lib", typical = "build/flow/fec_tile/final/fec_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

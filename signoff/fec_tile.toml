@@ -39,3 +39,8 @@ input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer or test multiplexer, so nothing inside reads test_mode; the port stays so that the tile's test interface matches the top's"
