@@ -96,7 +96,8 @@ First round
      - medium
      - The flow's constraints leave scan_en free, and only sign-off's modes
        hold it.
-     - Shift-mode hold at the fast corner (*full pass*).
+     - Shift-mode hold at the fast corner: +0.1 ps in the tile's whole
+       sign-off run (run record r05); the top's in the *full pass*.
    * - R9
      - The textbook Berlekamp-Massey step, a discrepancy sum and an update in
        one cycle, leaves about 0.1 ns at the slow corner.

@@ -10,8 +10,12 @@ It is built for ASAP7 at 1.0 GHz.
 
 ![placed top level](runs/top_placed.png)
 
-The design is **not signed off**. Both levels are placed; the clock tree,
-routing and the first whole sign-off runs are the next work (see *Status*).
+The placed top: the 4 x 4 tiles, the three SRAMs in the north band and the
+exchange on the central cross of channels. The routed tile is in
+[runs/tile_routed.png](runs/tile_routed.png).
+
+The design is **not signed off**. The tile is routed and its first whole
+sign-off run misses on one setup endpoint; the top is placed (see *Status*).
 
 ## Targets and results
 
@@ -19,7 +23,7 @@ routing and the first whole sign-off runs are the next work (see *Status*).
 | --- | --- | --- | --- |
 | information throughput | at least 106.25 Gb/s | 111.53 Gb/s (K = 28,441 bits each 255 cycles) | bench run workload, 60a5c8a |
 | latency, last word in to first word out | at most 280 cycles, the same for every frame | 261 cycles, spread 0 | bench run workload, 60a5c8a |
-| core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | WNS +4.2 ps placed, ideal clocks | r03, 693b49e |
+| core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C | setup -9.1 ps at SS (1 endpoint), hold +0.1 ps at FF, routed, sign-off | r05, b007a7c |
 | core clock, top | 1.0 GHz at SS | WNS -42.7 ps placed, ideal clocks | r04, 693b49e |
 | tile size | about 24,000 cells | 38,712 cells at CHIEN_P = 24 | r01, 196c468 |
 | top own size | about 16,000 cells | 27,502 cells | r01, c4a9911 |
@@ -29,7 +33,10 @@ routing and the first whole sign-off runs are the next work (see *Status*).
 | SLVT share | at most 25% of cells | 3.4% tile, 1.0% top (synthesis) | r01 |
 | mutants caught | 26 of 30, 14 of 20 in control | top 28 and 15, tile 28 and 16 | sign-off mutants, 60a5c8a |
 | coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off coverage, 60a5c8a |
-| static IR drop, hold at FF, DRC, LVS, exchange latency after layout | see the limits | not yet measured | |
+| static IR drop, tile | share of 0.5% | 0.132% | r05 |
+| DRC, LVS, gate simulation, equivalence, crossings, tile | clean | pass | r05 |
+| clock skew and latency, tile | | 29 ps, 262 ps at SS | r05 |
+| top after routing, IR drop, exchange latency after layout | see the limits | not yet measured | |
 
 The run records are in [runs/](runs/index.rst).
 
@@ -42,9 +49,16 @@ sign-off command's lock, design, bench, coverage and mutants checks pass at
 both levels, and its early constraint checks pass on the placed tile and the
 synthesized top.
 
-Open: clock trees, routing, GDS and the whole sign-off runs of both levels,
-with the project's own checks that need a layout (scan flush, four-state
-simulation, flat timing, exchange latency, clock slew). Both levels exceed
+The tile has been taken through scan stitching, clock tree, routing and GDS,
+and its whole sign-off run passes every check except one setup endpoint
+(-9.1 ps, the exchange grant into its boundary register) and the missing record
+row; both stand in signoff/pending.
+
+Open: the fix of the grant path, the top's clock tree, routing, GDS and whole
+sign-off run, and the project's own checks that need a layout (scan flush,
+four-state simulation, flat timing, exchange latency, clock slew). The top's
+placement has not been repeated since the ingress slice was registered
+(commit 3bb6c68). Both levels exceed
 their cell estimates (tile by 61%, top by 72%); the reasons are in the
 specification's section on the choice of CHIEN_P and in run r01.
 
