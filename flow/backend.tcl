@@ -8,6 +8,13 @@ set top_layer [lindex $layers 1]
 set clock_buffer BUFx12_ASAP7_75t_L
 set hold_margin 8.0
 
+# The top's exchange grant misses by far more than repair can gain, and each
+# of its repair iterations takes seconds, so setup repair there is bounded.
+set setup_repair {-setup -repair_tns 100}
+if {$design ne $tile} {
+  lappend setup_repair -max_iterations 100
+}
+
 # routing
 set routing_adjustment 0.25
 set route_iterations 64

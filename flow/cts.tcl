@@ -87,7 +87,7 @@ report_corners 5_1_cts_tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing {*}$setup_repair
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

@@ -10,7 +10,7 @@ report_corners 5_2_grt_routed
 
 # repair on the routed wires
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing {*}$setup_repair
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -8,7 +9,8 @@ import pya
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lef_files.split()
+# LEF paths would count from the DEF's folder
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files.split()]
 
 layout = pya.Layout()
 layout.read(def_file, options)

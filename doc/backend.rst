@@ -1,0 +1,136 @@
+Back end
+========
+
+Both levels go from the placed database to the GDS through the same stages,
+each an OpenROAD or KLayout script under ``flow/`` with its rules in
+``flow/backend.mk``. As in the placement flow, a stage reruns when the content
+hash of its inputs changes. The tile runs first, because the top reads the
+abstract LEF, the Liberty views and the GDS of the routed tile.
+
+========== ======================= ================================================
+stage      script                  result
+========== ======================= ================================================
+5_1_cts    flow/cts.tcl            clock trees, setup and hold repair
+5_2_grt    flow/global_route.tcl   global routes, repair on the routed wires
+5_3_route  flow/route.tcl          detailed routes
+6_final    flow/finish.tcl         fill, supply check, database, DEF, netlist, SPEF
+6_stream   flow/stream.py          GDS
+6_report   flow/final_report.tcl   timing on the extracted wires, one mode a session
+views      flow/final_views.tcl    abstract LEF and Liberty of the final tile
+========== ======================= ================================================
+
+========================= ===================================================
+target                    builds
+========================= ===================================================
+``tile-cts``, ``top-cts`` the clock tree stage of a level
+``tile-grt``, ``top-grt`` global routing
+``tile-route``,           detailed routing
+``top-route``
+``tile-final``,           fill, GDS, timing reports and ``final.png``
+``top-final``
+``tile-final-views``      ``build/flow/fec_tile/final/``: fec_tile.lef and
+                          fec_tile_slow.lib, _typical.lib, _fast.lib
+``tile-final-check``,     the design checks of ``flow/check/design.tcl`` on
+``top-final-check``       the final database
+``signoff-run``           sign-off of the tile, then of the top
+``signoff``               everything from a clean checkout, then sign-off
+========================= ===================================================
+
+Corners and repair
+------------------
+
+Every stage from the clock tree on loads the kit's SS and FF Liberty files in
+one session, with the tile's slow and fast views and the SRAM's only view at
+the top. The kit ships two FF files of the RVT simple cells. Sign-off reads
+the older one, so the flow leaves the newer out. The derates of 5% (10% on the
+SRAMs) come from the SDC. Setup is repaired at SS and hold at FF with a
+margin of 8 ps, which covers the difference between a block alone and flat.
+
+The SDC is read with ideal clocks for the tree, and read again with
+``::clock_tree_built`` set once the tree is built, so that the port delays
+count from the mean clock arrival before timing is repaired.
+
+Clock tree
+----------
+
+The tree is built of BUFx12_ASAP7_75t_L. Clock wires are estimated with the
+resistance and capacitance of M5 (19 ohm/um) in place of the platform's
+51 ohm/um. The clock gates (ICGx1) stay in the tree, and each gets a subtree
+of its own.
+
+At the top the tiles are sinks whose insertion delay comes from the
+``max_clock_tree_path`` arcs of their slow view. The tree builder would put
+the SRAMs on the tiles' macro tree and clock them well ahead of the registers
+that they exchange data with. Their clock pins are therefore disconnected
+before the tree is built and then joined to the nearest leaf net of the
+register tree.
+
+Routing
+-------
+
+Signals route on M2 to M5 in the tile and M2 to M7 at the top, clocks from M4
+up. The global router derates every layer by 25%, and it stops with an error
+when any overflow is left, so detailed routing starts only from a routing
+with no overflow. Detailed routing runs at most 64 iterations and writes its
+markers to ``reports/5_3_route_drc.rpt`` and their count to
+``reports/5_3_route_drc.txt``.
+
+Fill and final files
+--------------------
+
+Every empty site gets a FILLER or FILLERxp5 cell of the threshold of its
+neighbours (the placer refuses fill of another threshold). After
+``global_connect`` both grids must pass ``check_power_grid``. The database,
+the DEF and the netlist are written before extraction, which drops the
+router's patches. The SPEF comes from the platform's extraction rules and
+serves the timing reports and the views.
+
+GDS
+---
+
+``flow/stream.py`` reads the DEF with the platform's KLayout technology and
+layer map, empties every cell that the DEF brought with its LEF view, and
+fills the cells again from the kit's GDS files, so that they stay instances.
+At the top the tile's cell is filled from the tile's own GDS, with the kit's
+cells inside it shared with the top. The SRAMs have no layout and stay empty
+cells. The stream fails on any other empty cell.
+
+Views of the tile
+-----------------
+
+The abstract LEF is written from the final database with every occupied layer
+(M1 to M5) obstructed. Each Liberty view is written in a session of its own
+with one corner loaded, because with several corners every view would get
+the slow clock-to-output. The SDC then leaves out the driving cell, which
+``write_timing_model`` would count into every arc.
+
+Setup repair at the top is bounded to 100 iterations in each stage, because
+the exchange grant paths miss by far more than repair can gain and each
+iteration there takes seconds. The tile's repair is unbounded.
+
+Measured
+--------
+
+The figures come from the flow on the RTL of this revision and move with it.
+Slack is in ps after extraction, worst and total, in func mode. The shift
+mode has the same hold figures and no setup miss.
+
+========================= ==================== ====================
+figure                    fec_tile             baddeck_fec
+========================= ==================== ====================
+cells before fill         40,415               57,083
+cell area                 5,530 um2            5,150 um2
+utilization               61.8%                63.3% (with macros)
+hold buffers (tree, grt)  1,359 and 74         2,801 and 105
+overflow at global route  0                    0
+router markers            0                    0
+setup at SS               -10.4, -10.4         -83.4, -371.0
+hold at FF                -0.1, -0.1           -33.9, -428.0
+detailed routing          36 min, 13.6 GB      95 min, 21.4 GB
+global routing stage      5 min, 1.8 GB        31 min, 3.6 GB
+========================= ==================== ====================
+
+The tile misses only on exchange_grant into grant_q. The top misses setup on
+the exchange grant through the centre's arbiters, from one tile's
+exchange_out registers back to another tile's grant register, and hold on
+ingress registers whose clocks arrive up to 150 ps apart at FF.
