@@ -46,13 +46,9 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival clk]
 
-set from_top [get_ports {reset tile_index* pass_limit* word_* exchange_in_* flip_request_* scan_in*}]
+set from_top [get_ports {reset tile_index* pass_limit* word_* exchange_in_* exchange_grant flip_request_* scan_in*}]
 set_input_delay {*}$reference -max [expr {0.60 * $period}] $from_top
 set_input_delay {*}$reference -min 0 $from_top
-
-set late_from_top [get_ports exchange_grant]
-set_input_delay {*}$reference -max [expr {0.85 * $period}] $late_from_top
-set_input_delay {*}$reference -min 0 $late_from_top
 
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$reference -max [expr {0.70 * $period}] $test_controls

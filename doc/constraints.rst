@@ -84,25 +84,31 @@ given 600 ps of it, the tile the rest. The tile registers every input and
 output at its boundary, so 370 ps after the uncertainty is ample for the
 input buffer and the wire to the first register.
 
-The grant of the exchange is the exception. In one cycle the source tile's
-output register drives its message to the centre, the centre's round-robin
-arbiters pick a winner for each destination, and the grant returns to the
-source's grant register. The tile's output register therefore gets 220 ps to
-reach the pin and the grant 120 ps from the pin to its register, both with
-the uncertainty taken off, and the top keeps 600 ps for two wires of up to
-250 um (about 110 ps each) and the arbiters (about 200 ps).
+The exchange grant is one of these connections too. The grant register of
+each source sits in the centre, beside the arbiters that set it, and the tile
+uses the grant as it arrives to advance its queue, which leaves the tile
+the same 370 ps for the queue's take, pop and count logic. The path that stays within
+one cycle is the request: the source tile's output register drives its
+message into the centre, where the arbiters pick a winner for each
+destination and set its grant register. The tile's output register gets 220
+ps to reach the pin with the uncertainty taken off, and the top keeps 750 ps
+for a wire of up to 250 um (about 110 ps), the arbiters (about 200 ps) and
+the grant's OR over sixteen destinations.
+
+With the grant register in the tile, as in the first full pass, the grant
+had to cross the die twice in one cycle. That run missed by 83 ps at SS at
+the top and by 9 ps in the tile.
 
 ======================================= ========== =============================================
 tile ports                              delay      reason
 ======================================= ========== =============================================
 word_*, flip_request_*, exchange_in_*   input 60%  top register and up to 330 um of wire
+exchange_grant                          input 60%  grant register in the centre and up to 250 um
 reset, tile_index, pass_limit           input 60%  top register or tie
 scan_in                                 input 60%  previous chain segment through the top
-exchange_grant                          input 85%  through the centre's arbiters, back in the
-                                                   same cycle
 scan_en, test_mode                      input 70%  top port at 50% and the top's distribution
 flip_bits, failed_*, scan_out           output 60% top register across up to 330 um
-exchange_out_*                          output 75% into the arbiters and back as the grant
+exchange_out_*                          output 75% through the arbiters into the grant registers
 ======================================= ========== =============================================
 
 Budgets are fractions of the clk period, so in shift they scale to 10 ns.

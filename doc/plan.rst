@@ -313,8 +313,10 @@ Exchange port
 
 A message carries the destination tile (t XOR h), the destination local index
 (x XOR l), the round d and the flip bit. The tile has a queue of
-``QUEUE_DEPTH`` = 16 messages, an output register, a grant register and an
-input register, all at its boundary. In each cycle c:
+``QUEUE_DEPTH`` = 16 messages, an output register and an input register at
+its boundary. Its grant register is held in the exchange centre, beside the
+arbiters that set it, and reaches the tile as ``exchange_grant``. In each
+cycle c:
 
 * if the output register is empty or the grant register is 1, the output
   register takes the queue's head (as it was at the start of c), or becomes
@@ -342,9 +344,10 @@ components that are dirty at the start of window cycle ``WINDOW``.
 Tile ports
 ~~~~~~~~~~
 
-Every input is registered at the tile's boundary and every output comes from a
-register. The static inputs ``tile_index`` and ``pass_limit`` are registered
-too. ``pass_limit`` is sampled when the decode bank is loaded.
+Every input but ``exchange_grant`` is registered at the tile's boundary, and
+every output comes from a register. ``exchange_grant`` comes from the grant
+register in the centre and is used as it arrives. The static inputs
+``tile_index`` and ``pass_limit`` are registered too. ``pass_limit`` is sampled when the decode bank is loaded.
 
 ====================== ===== ====== ===============================================
 port                   dir   width  function
@@ -365,7 +368,8 @@ exchange_out_tile      out   4      destination tile
 exchange_out_index     out   4      destination local index
 exchange_out_round     out   8      round
 exchange_out_flip      out   1      1 for a flip, 0 for a resolution
-exchange_grant         in    1      message taken by the centre (grant register)
+exchange_grant         in    1      message taken by the centre (the source's
+                                    grant register, held in the centre)
 exchange_in_valid      in    1      input register holds a message
 exchange_in_index      in    4      local index
 exchange_in_round      in    8      round
@@ -385,7 +389,7 @@ Correction exchange
 -------------------
 
 The exchange has one centre register and one round-robin pointer per
-destination tile. In each window cycle c, for each destination u, the sources
+destination tile, and one grant register per source tile. In each window cycle c, for each destination u, the sources
 that request u are those whose output register holds a message for u and whose
 grant register is 0. The first of them in the order ptr_u, ptr_u + 1, ...
 (mod 16) wins: its message enters centre register u at the end of c, its grant

@@ -19,7 +19,7 @@ module exchange_centre
 );
 
   logic                         clear_now;
-  logic [TILES-1:0]             grant_held;
+  logic [TILES-1:0]             won_any;
   logic [TILES-1:0][TILES-1:0]  request;
   logic [TILES-1:0][TILES-1:0]  winner;
   logic [TILES-1:0]             taken;
@@ -35,19 +35,19 @@ module exchange_centre
     end
   end
 
-  // copy of each source's grant register
+  // grant registers of the sources, read by each tile's queue in the next cycle
   always_ff @(posedge clk) begin
     if (reset | clear_now) begin
-      grant_held <= '0;
+      grant <= '0;
     end else begin
-      grant_held <= grant;
+      grant <= won_any;
     end
   end
 
   // requests by destination
   for (genvar u = 0; u < TILES; u++) begin : destination
     for (genvar s = 0; s < TILES; s++) begin : source
-      assign request[u][s] = out_valid[s] & ~grant_held[s] & (out_tile[s] == 4'(u));
+      assign request[u][s] = out_valid[s] & ~grant[s] & (out_tile[s] == 4'(u));
     end
 
     round_robin_arbiter arbiter (
@@ -68,7 +68,7 @@ module exchange_centre
       assign won[u] = winner[u][s];
     end
 
-    assign grant[s] = won != '0;
+    assign won_any[s] = won != '0;
     assign message[s] = {out_flip[s], out_round[s], out_index[s]};
   end
 

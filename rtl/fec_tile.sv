@@ -59,7 +59,6 @@ module fec_tile
   logic [7:0]  word_round_q;
   logic [15:0] word_data_q;
   logic [15:0] word_flag_q;
-  logic        grant_q;
   logic        message_valid;
   logic [3:0]  message_index;
   logic [7:0]  message_round;
@@ -154,12 +153,10 @@ module fec_tile
     if (reset_q) begin
       word_valid_q <= 1'b0;
       request_valid_q <= 1'b0;
-      grant_q <= 1'b0;
       message_valid <= 1'b0;
     end else begin
       word_valid_q <= word_valid;
       request_valid_q <= flip_request_valid;
-      grant_q <= exchange_grant & ~window_last;
       message_valid <= exchange_in_valid & ~window_last;
     end
   end
@@ -388,7 +385,8 @@ module fec_tile
     .push_kept   (push_kept),
     .push_round  (push_round),
     .push_flip   (push_flip),
-    .grant       (grant_q),
+    // the grant register sits in the exchange centre, so the grant is used as it arrives
+    .grant       (exchange_grant),
     .count       (queue_count),
     .out_valid   (exchange_out_valid),
     .out_tile    (exchange_out_tile),

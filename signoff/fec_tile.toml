@@ -22,10 +22,6 @@ reason = "scan flops replace the RTL's flops and are stitched after placement"
 
 # port budgets of the tile, derived from the top's pipeline (see the constraints document)
 [[timing.port]]
-name = ["exchange_grant"]
-input_pct = [0.0, 85.0]
-
-[[timing.port]]
 name = ["exchange_out_*"]
 output_pct = [0.0, 75.0]
 

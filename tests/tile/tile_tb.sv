@@ -17,7 +17,8 @@ module tile_tb;
   logic [3:0]  exchange_out_index;
   logic [7:0]  exchange_out_round;
   logic        exchange_out_flip;
-  logic        exchange_grant;
+  logic        exchange_grant = 1'b0;
+  logic        grant_next = 1'b0;
   logic        exchange_in_valid;
   logic [3:0]  exchange_in_index;
   logic [7:0]  exchange_in_round;
@@ -65,6 +66,11 @@ module tile_tb;
 
   always #1 clk = ~clk;
 
+  // grant register of the centre, emptied with the tile's exchange at the end of the window
+  always @(posedge clk) begin
+    exchange_grant <= ~dut.reset_q & grant_next & ~dut.window_last;
+  end
+
   // one stimulus line a cycle; outputs are the register values of the same cycle
   initial begin
     string stimulus_path;
@@ -107,7 +113,7 @@ module tile_tb;
       flip_request_round = value[13][7:0];
       pass_limit = value[14][2:0];
       tile_index = value[15][3:0];
-      exchange_grant = grant_allow & exchange_out_valid & ~dut.grant_q;
+      grant_next = grant_allow & exchange_out_valid & ~exchange_grant;
     end
     $fclose(response);
     $finish;

@@ -62,9 +62,9 @@ module exchange_tb;
   end
 
   always @(negedge clk) begin
-    if (!reset && grant !== model_grant) begin
+    if (!reset && grant !== grant_register) begin
       errors++;
-      if (errors < 20) $display("cycle %0d: grant %04h, expected %04h", cycle, grant, model_grant);
+      if (errors < 20) $display("cycle %0d: grant %04h, expected %04h", cycle, grant, grant_register);
     end
   end
 
@@ -108,7 +108,7 @@ module exchange_tb;
         output_register[s] <= '0;
         grant_register[s] <= 1'b0;
       end else begin
-        grant_register[s] <= grant[s];
+        grant_register[s] <= model_grant[s];
         if (!output_register[s][17] || grant_register[s]) begin
           if (queue[s].size() > 0) begin
             output_register[s] <= queue[s].pop_front();
