@@ -103,7 +103,8 @@ ingress              top       input registers, framing, SRAM write, partner net
 frame buffers        top       three fakeram7_256x256 SRAMs in rotation
 decoder tile         fec_tile  receive bank, decode bank, decode pipeline, pass sequencer,
                                flip lists, exchange port (16 copies)
-correction exchange  top       16 x 16 network with one register per destination
+correction exchange  top       16 x 16 network with one register per destination and
+                               one grant register per source
 egress               top       SRAM read, flip mask through a second partner network,
                                output registers
 control              top       frame schedule, register file and counters (clk), APB
@@ -344,17 +345,20 @@ components that are dirty at the start of window cycle ``WINDOW``.
 Tile ports
 ~~~~~~~~~~
 
-Every input but ``exchange_grant`` is registered at the tile's boundary, and
-every output comes from a register. ``exchange_grant`` comes from the grant
-register in the centre and is used as it arrives. The static inputs
-``tile_index`` and ``pass_limit`` are registered too. ``pass_limit`` is sampled when the decode bank is loaded.
+Every functional input but ``exchange_grant`` is registered at the tile's
+boundary, and every output comes from a register. ``exchange_grant`` comes
+from the grant register in the centre and is used as it arrives. The static
+inputs ``tile_index`` and ``pass_limit`` are registered too. ``pass_limit`` is
+sampled when the decode bank is loaded. The test inputs are not registered:
+``scan_en`` goes to the clock gates and the scan flops, ``scan_in`` to the
+first flop of each chain, and ``test_mode`` is not read inside the tile.
 
 ====================== ===== ====== ===============================================
 port                   dir   width  function
 ====================== ===== ====== ===============================================
 clk                    in    1      core clock
 reset                  in    1      synchronous reset, active high, from the top's
-                                    reset synchronizer
+                                    reset synchronizer through one register
 tile_index             in    4      tile position t (tied at the top)
 pass_limit             in    3      pass limit of the frame, 0 to 4
 word_valid             in    1      accepted word
@@ -518,6 +522,14 @@ both               the longer of the two          both of the above
 
 The minimum length of rst_n covers the two synchronizer stages of the request
 toggle, which must settle before the last-seen toggle is loaded from it.
+
+The core reset reaches each tile through one register at the top and the
+tile's own boundary register, so a tile enters and leaves reset two cycles
+after the top's logic. The centre, held in reset, sets no grant in the two
+cycles before the tiles follow, so a message in a tile's output register then
+stays there until the tile's own reset empties its queue. After the reset
+every output register is empty until the tile runs again, so no grant is set
+before then.
 
 Modes
 ~~~~~

@@ -145,7 +145,8 @@ flow-ci: tile-global
 
 FORCE:
 
-# the floorplan check must refuse a tile with a pin on the wrong edge and a plain flop
+# the floorplan check must refuse a tile with a pin on the wrong edge and a plain
+# flop, and the design check one with too many SLVT cells
 flow-check-bad: export DESIGN := $(TILE)
 flow-check-bad: export SDC := constraints/$(TILE).sdc
 flow-check-bad: $(TILE_OUT)/4_1_global.odb
@@ -156,3 +157,10 @@ flow-check-bad: $(TILE_OUT)/4_1_global.odb
 	else \
 	  grep "^check" $(TILE_OUT)/bad/check.log; echo "flow-check-bad: the check refused the bad floorplan, as it must"; \
 	fi
+	@mkdir -p $(TILE_OUT)/bad_slvt
+	@OUT=$(TILE_OUT) $(OPENROAD) tests/cases/slvt_bad.tcl > $(TILE_OUT)/bad_slvt/damage.log 2>&1
+	@OUT=$(TILE_OUT)/bad_slvt CHECK_STAGE=4_1_global $(OPENROAD) flow/check/design.tcl > $(TILE_OUT)/bad_slvt/check.log 2>&1; \
+	grep "^check" $(TILE_OUT)/bad_slvt/check.log; \
+	if grep -q "^check: FAIL slvt" $(TILE_OUT)/bad_slvt/check.log; then \
+	  echo "flow-check-bad: the design check refused the SLVT share, as it must"; \
+	else echo "flow-check-bad: the design check passed a tile of SLVT cells"; exit 1; fi

@@ -74,6 +74,25 @@ if {$stage ne "4_1_global"} {
   }
 }
 
+# SLVT share of the standard cells, fill left out
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {$cells ? double($slvt) / $cells : 1.0}]
+puts [format "check: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100 * $slvt_share}]]
+if {$slvt_share > $slvt_limit} {
+  lappend failures [format "slvt: %.1f%% of cells, limit %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
+}
+
 # supply
 if {[catch {check_supply [expr {$stage ne "4_1_global"}]} message]} {
   lappend failures $message
