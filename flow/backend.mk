@@ -10,8 +10,8 @@ MODES := func shift
 TILE_FINAL := $(TILE_OUT)/final
 TILE_FINAL_VIEWS := $(TILE_FINAL)/$(TILE).lef $(VIEW_CORNERS:%=$(TILE_FINAL)/$(TILE)_%.lib)
 
-.PHONY: tile-cts tile-grt tile-route tile-final tile-final-views tile-final-check \
-  top-cts top-grt top-route top-final top-final-check signoff-run
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-final tile-final-views tile-final-check \
+  top-cts top-grt top-route top-eco top-final top-final-check signoff-run
 
 # Stages from the clock tree to the layout, the same at both levels.
 # $(1) is the level's folder, $(2) the files that only the top reads, and
@@ -32,7 +32,12 @@ $(1)/5_3_route.hash: $(1)/5_2_grt.odb $(2) FORCE
 $(1)/5_3_route.odb: $(1)/5_3_route.hash
 	$$(call run_stage,5_3_route,$$(OPENROAD) flow/route.tcl)
 
-$(1)/6_final.hash: $(1)/5_3_route.odb $(2) FORCE
+$(1)/5_4_eco.hash: $(1)/5_3_route.odb $(2) FORCE
+	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/eco.tcl $$(SDC))
+$(1)/5_4_eco.odb: $(1)/5_4_eco.hash
+	$$(call run_stage,5_4_eco,$$(OPENROAD) flow/eco.tcl)
+
+$(1)/6_final.hash: $(1)/5_4_eco.odb $(2) FORCE
 	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/finish.tcl)
 $(1)/6_final.odb: $(1)/6_final.hash
 	$$(call run_stage,6_final,$$(OPENROAD) flow/finish.tcl)
@@ -86,6 +91,7 @@ endef
 tile-cts: $(TILE_OUT)/5_1_cts.odb
 tile-grt: $(TILE_OUT)/5_2_grt.odb
 tile-route: $(TILE_OUT)/5_3_route.odb
+tile-eco: $(TILE_OUT)/5_4_eco.odb
 tile-final: $(call final_files,$(TILE_OUT))
 tile-final-views: $(TILE_FINAL_VIEWS)
 tile-final-check: tile-final
@@ -94,6 +100,7 @@ tile-final-check: tile-final
 top-cts: $(TOP_OUT)/5_1_cts.odb
 top-grt: $(TOP_OUT)/5_2_grt.odb
 top-route: $(TOP_OUT)/5_3_route.odb
+top-eco: $(TOP_OUT)/5_4_eco.odb
 top-final: $(call final_files,$(TOP_OUT))
 top-final-check: top-final
 	$(call final_check)

@@ -22,8 +22,14 @@ foreach inst [$block getInsts] {
 }
 
 # tree
-# Tiles count with the insertion delay of their timing view.
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# Tiles count with the insertion delay of their timing view. At the top the
+# builder's own choice of 50 um leaf clusters gave ingress registers side by
+# side clocks 150 ps apart at FF once routed, so the leaves there are halved.
+set cts_options {-sink_clustering_enable -repair_clock_nets -dont_use_dummy_load}
+if {$design ne $tile} {
+  lappend cts_options -sink_clustering_size 10 -sink_clustering_max_diameter 25
+}
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer {*}$cts_options
 
 # srams onto the nearest leaf that drives clk registers
 proc register_leaves {port} {

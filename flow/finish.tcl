@@ -1,6 +1,6 @@
 source flow/backend.tcl
 
-load_design 5_3_route
+load_design 5_4_eco
 read_corners
 report_area $reports/6_final_area.txt
 puts "final: [exec cat $reports/6_final_area.txt]"
