@@ -9,6 +9,10 @@ all: cases flow
 -include flow/flow.mk
 -include flow/picture/picture.mk
 -include flow/backend.mk
+-include flow/check/flat.mk
+-include tests/scan/scan.mk
+-include tests/xprop/xprop.mk
+-include tests/exchange/exchange.mk
 
 # expected outputs follow the model and the parameters by content
 cases:

@@ -112,4 +112,15 @@ signoff-run: tile-final tile-final-views top-final
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || status=1; \
 	exit $$status
 
-signoff: signoff-run
+# the project's own checks on the final layout and the RTL, and their bad inputs
+.PHONY: checks checks-bad
+checks: tile-final-check top-final-check scan-tile scan-top flat-timing xprop exchange-latency
+checks-bad: flow-check-bad scan-bad flat-timing-bad xprop-bad exchange-latency-bad exchange-clear-bad
+
+# every part runs even when an earlier one fails
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k checks-bad || status=1; \
+	exit $$status
