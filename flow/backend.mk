@@ -33,8 +33,9 @@ $(1)/5_3_route.odb: $(1)/5_3_route.hash
 	$$(call run_stage,5_3_route,$$(OPENROAD) flow/route.tcl)
 
 $(1)/5_4_eco.hash: $(1)/5_3_route.odb $(2) FORCE
-	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/eco.tcl $$(SDC))
+	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/extract.tcl flow/eco.tcl $$(SDC))
 $(1)/5_4_eco.odb: $(1)/5_4_eco.hash
+	$$(call run_stage,5_4_extract,$$(OPENROAD) flow/extract.tcl)
 	$$(call run_stage,5_4_eco,$$(OPENROAD) flow/eco.tcl)
 
 $(1)/6_final.hash: $(1)/5_4_eco.odb $(2) FORCE
@@ -115,7 +116,7 @@ signoff-run: tile-final tile-final-views top-final
 # the project's own checks on the final layout and the RTL, and their bad inputs
 .PHONY: checks checks-bad
 checks: tile-final-check top-final-check scan-tile scan-top flat-timing xprop exchange-latency
-checks-bad: flow-check-bad scan-bad flat-timing-bad xprop-bad exchange-latency-bad exchange-clear-bad
+checks-bad: flow-check-bad scan-bad flat-timing-bad flat-spef-bad xprop-bad exchange-latency-bad exchange-clear-bad
 
 # every part runs even when an earlier one fails
 signoff:

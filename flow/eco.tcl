@@ -2,11 +2,8 @@ source flow/backend.tcl
 
 # last repair, on the extracted wires of the routed database
 load_stage 5_3_route
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_4_eco_routed.spef
 foreach corner $corners {
-  read_spef -corner $corner $out/5_4_eco_routed.spef
+  read_spef -corner $corner $out/5_3_route.spef
 }
 report_corners 5_4_eco_routed
 

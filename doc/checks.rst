@@ -1,0 +1,129 @@
+Project checks
+==============
+
+The sign-off command judges function, equivalence, crossings, timing of each
+level, the layout, power and the decks. The checks below cover what it does
+not measure: the scan chains, unknown values after reset, the exchange
+latency, timing of the whole hierarchy flat, and the floorplan and threshold
+voltage targets. ``make checks`` runs them on the final layout and the RTL,
+and ``make checks-bad`` runs each on a damaged input that it must refuse.
+``make signoff`` runs both after the sign-off runs.
+
+================================ ============================ ==========================================
+check                            target                       bar
+================================ ============================ ==========================================
+design check, final database     ``tile-final-check``,        constraints match, no unconstrained
+                                 ``top-final-check``          endpoint, macros legal, supplies joined,
+                                                              SLVT at most 25% of the cells
+floorplan check, placed database ``tile-check``, ``top-check`` utilization, die aspect, channels, pin
+                                                              edges, macro orientation, scan flops
+scan shift simulation            ``scan-tile``, ``scan-top``  every chain shifts a pattern intact, with
+                                                              the length and inversion of its netlist
+four-state simulation            ``xprop``                    no control output unknown after reset
+exchange latency                 ``exchange-latency``         at most 3 cycles without contention
+flat timing                      ``flat-timing``              setup and hold slack >= 0 at SS and FF in
+                                                              both modes, clk skew at most 100 ps
+================================ ============================ ==========================================
+
+The SDC does not limit the slew on clock paths, so the specification's
+clock-pin slew measurement does not apply. Sign-off's own clock checks judge
+clock slew against the Liberty limits.
+
+Design and floorplan checks
+---------------------------
+
+``flow/check/design.tcl`` and ``flow/check/floorplan.tcl`` read a placed or
+final database. The first holds the constraints, the macros and the supplies,
+and counts SLVT cells against the specification's 25% (fill cells left out).
+The second holds the floorplan targets of the floorplan document. CI runs both
+after global placement of the tile, and ``flow-check-bad`` shows them refusing
+a tile with a pin on the wrong edge and a plain flop, and a tile whose LVT
+cells were all swapped for SLVT.
+
+Scan shift simulation
+---------------------
+
+The final netlist of each level is traced from each ``scan_in`` through SI
+pins, buffers and inverters to its ``scan_out``, which gives each chain's
+length and whether it inverts. A 32-bit marker and random bits, twice the
+length of the longest chain, are then shifted into every chain at once in
+Verilator, with the kit's cell models (a nonblocking flop stands in for the
+models' storage primitive, whose immediate update races the zero-delay clock
+tree). clk and pclk run in phase at 100 MHz, scan_en and test_mode are 1, and
+rst_n and presetn are held high. The top is simulated with the tile's final
+netlist in all sixteen instances.
+
+=========== ===========================================================
+condition   bar
+=========== ===========================================================
+trace       each chain reaches its own scan_out with no fork or gap
+coverage    every scan flop and every tile chain on exactly one chain
+length      the delay of the pattern at scan_out equals the traced count
+content     every bit of the pattern arrives, inverted as traced
+run time    tile under 3 minutes, top under 25 minutes
+=========== ===========================================================
+
+The simulation has no timing, which sign-off's shift mode covers. Because the
+two clocks run in phase, it does not show that chain 8 is on pclk.
+``scan-bad`` damages a copy of the tile netlist twice: one flop taken off its
+chain, and one flop whose scan enable is tied low.
+
+Four-state simulation
+---------------------
+
+Yosys converts the top's RTL to Verilog (``read_slang``, ``proc``,
+``bwmuxmap``, no initial values), and Icarus simulates it with every register
+starting unknown. Both resets are asserted together, rst_n is released after
+8 clk cycles and presetn after 2 pclk cycles, once with the first pclk edge
+before and once after the release of rst_n. Then 300 idle cycles run, one
+frame of the workload case and six APB reads.
+
+============== =============================== =================
+output         must be 0 or 1                  from
+============== =============================== =================
+m_axis_tvalid  every cycle                     release of rst_n
+m_axis_tlast   every cycle                     release of rst_n
+m_axis_tdata   while m_axis_tvalid is 1        release of rst_n
+pready         every cycle                     release of presetn
+pslverr        every cycle                     release of presetn
+prdata         while pready is 1               release of presetn
+============== =============================== =================
+
+The conversion turns every ``if`` and ``case`` into a multiplexer, which gives
+an unknown output for an unknown select wherever its inputs differ, so the
+model is more pessimistic than the source RTL. Only this one reset sequence is
+simulated; the testbench's reset runs cover the others with two-state values.
+``xprop-bad`` applies a patch that takes the APB slave's busy flag off the
+reset.
+
+Exchange latency
+----------------
+
+The whole top's RTL runs in Verilator on the workload, erasures and conflicts
+cases. A message that wins arbitration in its first cycle in the source's
+output register must be in the destination's input register, and applied,
+at most 3 cycles later, counted from that first cycle. At least 1,000 such
+messages are needed over the three cases. The same run checks that the
+centre's clear falls in every tile's last window cycle, so that the grant
+registers, held in the centre, empty with the tiles' queues.
+``exchange-latency-bad`` adds a register stage behind the centre registers,
+and ``exchange-clear-bad`` moves the centre's clear one cycle later.
+
+Flat timing
+-----------
+
+``flow/check/flat_merge.py`` writes one flat netlist and one flat SPEF: the
+tile's final netlist is placed in each of the sixteen instances, and each net
+that crosses a tile pin gets the wires of both levels, joined at the pin.
+OpenSTA then reads the top's SDC in one mode and at one corner a session, and
+measures setup and hold and the clock arrival at every register and SRAM
+clock pin, those inside the tiles included. Paths at the SRAMs are estimates,
+because the SRAM has only a typical view. Insertion delay is reported without
+a bar, because every port budget counts from the mean clock arrival. In shift
+mode the clock gates pass no edge in OpenSTA, so the tree is measured in func
+only. ``flat-timing-bad`` overlays 167 ps more setup uncertainty, which is the
+same as running clk at 1.2 GHz. A session also fails on any warning or error
+of the SPEF reader, and on any driver with a load that the SPEF leaves
+unannotated, so that a wire lost in the merge cannot pass unseen.
+``flat-spef-bad`` points one coupling capacitor of a copy of the merged SPEF
+at a missing net.
