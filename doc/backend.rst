@@ -13,6 +13,8 @@ stage      script                  result
 5_1_cts    flow/cts.tcl            clock trees, setup and hold repair
 5_2_grt    flow/global_route.tcl   global routes, repair on the routed wires
 5_3_route  flow/route.tcl          detailed routes
+5_4_eco    flow/extract.tcl,       extraction, then setup repair by threshold voltage
+           flow/eco.tcl            on the extracted wires
 6_final    flow/finish.tcl         fill, supply check, database, DEF, netlist, SPEF
 6_stream   flow/stream.py          GDS
 6_report   flow/final_report.tcl   timing on the extracted wires, one mode a session
@@ -74,6 +76,20 @@ when any overflow is left, so detailed routing starts only from a routing
 with no overflow. Detailed routing runs at most 64 iterations and writes its
 markers to ``reports/5_3_route_drc.rpt`` and their count to
 ``reports/5_3_route_drc.txt``.
+
+ECO
+---
+
+The last repair runs on the routed database. A session of its own extracts
+the wires to a SPEF, because extraction drops the router's patches from the
+database in memory, and a database written after it breaks the minimum-area
+and spacing rules. The ECO session reads that SPEF at both corners and gives
+every cell of each failing setup path, from the endpoint back to the
+launching register, its SLVT twin. The twins share footprint and pins, so no
+wire is routed again. Hold misses need buffers, and routing them again on a
+routed database ended in connectivity breaks (DRT-0206) on nets that had not
+been touched, so the stage reports them and leaves them to the earlier
+stages' margin.
 
 Fill and final files
 --------------------

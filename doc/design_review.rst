@@ -5,8 +5,7 @@ The plan was reviewed before design work by reading and arithmetic on
 concrete cases, looking for faults that a case could show. A second round
 worked through the decoding rules and the reset handshake. Each row gives the
 failing case, its severity, the fix now in the design specification, and the
-test or run that covers it. Covers marked *full pass* belong to the first run
-of the whole flow to GDS and have not been run yet.
+test or run that covers it.
 
 First round
 -----------
@@ -79,8 +78,9 @@ First round
        off the chains. Every other flop has a synchronous reset or none, and
        every clock gate is open while its domain is in reset. Minimum reset
        lengths are specified.
-     - Bench run ``core_reset``; the four-state simulation and the scan flush
-       (*full pass*).
+     - Bench run ``core_reset``; the four-state simulation (no control output
+       unknown after reset) and the scan shift simulation of both levels'
+       final netlists (every chain intact), in the project checks document.
    * - R7
      - presetn asserted just after a write's request can let the clk side
        commit a mix of old and reset address and data.
@@ -97,7 +97,9 @@ First round
      - The flow's constraints leave scan_en free, and only sign-off's modes
        hold it.
      - Shift-mode hold at the fast corner: +0.1 ps in the tile's whole
-       sign-off run (run record r05); the top's in the *full pass*.
+       sign-off run (run record r05). At the top -33.9 ps (run record r06),
+       on ingress registers that are not gated, the same paths as in func;
+       no shift path into a gated bank misses.
    * - R9
      - The textbook Berlekamp-Massey step, a discrepancy sum and an update in
        one cycle, leaves about 0.1 ns at the slow corner.
@@ -105,22 +107,24 @@ First round
      - The reformulated inversionless form, whose loop is one multiply and one
        add.
      - Placed timing of the tile at the slow corner: the worst path into the
-       unit has +136.7 ps (run record r03). After routing: *full pass*.
+       unit has +136.7 ps (run record r03). After routing and extraction:
+       +75.9 ps into the unit and +58.8 ps through it (run record r07).
    * - R10
      - Rotated SRAMs put their M4 pins on a horizontal edge inside the M4
        obstruction, so the pins cannot be reached.
      - high
      - The SRAMs stand upright with their pin edges facing sideways into the
        north band, and the floorplan is derived again around them.
-     - Placement and global route of the top with pin access clean (global
-       route in the *full pass*).
+     - Placement, global and detailed route of the top with the SRAMs in
+       place: no overflow, no router marker (run record r06).
    * - R11
      - About 704 nets cross the north band horizontally against 590 to 690
        tracks in a 15 to 20 um strip.
      - medium
      - The band's height and the position of the wide network stages come from
        a count of this cut against the tracks.
-     - Global route of the top without overflow in the band (*full pass*).
+     - Global route of the top with no overflow on any layer (run record
+       r06).
    * - R12
      - Syndrome and erasure accumulators at the top would need about 13,000
        flops, above the top's whole estimate, and a copy into the tiles at
@@ -189,3 +193,36 @@ Second round
        acknowledge toggles from the synchronized request, and the minimum
        reset length covers the synchronizer.
      - Bench run ``apb_reset`` (after an odd and an even number of writes).
+
+Changes after the first full pass
+---------------------------------
+
+A change to the exchange, made after the first full pass, was reviewed in
+the same way: a reader with only the specification and the change worked
+cases through it, and compared the old and the new RTL cycle by cycle on the
+bench's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 34 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R13
+     - The grant crosses the die twice in one cycle: from a tile's output
+       register through the centre's arbiters back to the grant register in
+       the tile. The first full pass missed by 83.4 ps at SS at the top and
+       by 9.1 ps in the tile.
+     - high
+     - The grant register of each source sits in the centre, which already
+       kept a copy of it to mask requests, and the tile uses the grant as it
+       arrives. The cycle behaviour is unchanged, except that around a core
+       reset the tile keeps a message that the old design would have popped
+       while the centre was in reset.
+     - Unit checks and both levels' bench runs, bit-exact with unchanged
+       figures; 60 bench runs compared old against new with identical outputs;
+       the exchange latency check, which also asserts that the centre's clear
+       falls in every tile's last window cycle.

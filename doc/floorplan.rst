@@ -31,9 +31,9 @@ tile's edge.
 ===================== ====================================
 tile figure           measured
 ===================== ====================================
-cells                 38,712 after synthesis, 4,824 flops
-outline               127.224 x 73.710 um
-utilization           57.8% at the floorplan, 59.3% placed
+cells                 38,682 after synthesis, 4,823 flops
+outline               126.792 x 73.710 um
+utilization           57.8% at the floorplan, 59.4% placed, 61.9% routed
 ===================== ====================================
 
 Pins are on M4 and M5, evenly spread along each edge:
@@ -65,8 +65,8 @@ channel is the band.
 ===================== ====================================
 top figure            measured
 ===================== ====================================
-die                   558.036 x 464.940 um
-band                  101.52 um
+die                   556.308 x 463.590 um (1.200)
+band                  100.17 um
 channels              11.880 um between columns, 10.530 um between rows
 ===================== ====================================
 
@@ -166,3 +166,13 @@ SDFH has only QN, so data inverts at every stage. Falling-edge flops lead a
 chain. The first stage of a synchronizer, a flop fed by a flop of the other
 clock, is followed directly by its second stage, so that it drives nothing
 else.
+
+RTL freeze
+----------
+
+The RTL is frozen at the revision that moved the exchange grant registers
+into the centre (commit 6f341a2), which is the last change that the first
+full pass of both levels called for. Its outlines, derived as above from the
+tile's synthesized cell area, are a tile of 126.792 x 73.710 um and a die of
+556.308 x 463.590 um. A later change to the RTL needs a reason from a report,
+a review or a failing test, and is recorded with it.

@@ -6,8 +6,9 @@ view.load_layout(gds, True)
 view.load_layer_props(layers)
 view.max_hier()
 
-# routing metal and the outline only, which the cells' base layers would hide
-shown = {(number, 0) for number in (20, 30, 40, 50, 60, 70, 80, 90)} | {(235, 0)}
+# signal metal and the outline only: the cells' base layers would hide the
+# wires, and the top's M8 and M9 mesh would cover the whole die
+shown = {(number, 0) for number in (20, 30, 40, 50, 60, 70)} | {(235, 0)}
 entry = view.begin_layers()
 while not entry.at_end():
     properties = entry.current()
