@@ -16,6 +16,7 @@ r03 tile placement            fec_tile    detail place +4.2     0.0       not ru
 r04 top placement             baddeck_fec detail place -42.7    -266.9    not run   not run    n/a   4,427 um2, 63.0% [1]_
 r05 tile first full pass      fec_tile    sign-off     -9.1     -9.1      +0.1      0          0     5,495 um2, 61.8%
 r06 top first full pass       baddeck_fec sign-off     -83.4    -371.0    -33.9     0          0     5,150 um2, 63.3% [1]_
+r07 tile, grant in the centre fec_tile    sign-off     +20.9    0.0       +2.8      0          0     5,492 um2, 61.9%
 === ========================= =========== ============ ======== ========= ========= ========== ===== ====================
 
 .. [1] Top utilization counts the sixteen tiles and three SRAMs as macros.
