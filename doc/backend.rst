@@ -127,26 +127,28 @@ iteration there takes seconds. The tile's repair is unbounded.
 Measured
 --------
 
-The figures come from the flow on the RTL of this revision and move with it.
-Slack is in ps after extraction, worst and total, in func mode. The shift
-mode has the same hold figures and no setup miss.
+The figures come from the flow on the frozen RTL (runs r07 and r08). Slack is
+in ps after extraction, worst and total, in func mode. The shift mode has the
+same hold figures and no setup miss.
 
 ========================= ==================== ====================
 figure                    fec_tile             baddeck_fec
 ========================= ==================== ====================
-cells before fill         40,415               57,083
-cell area                 5,530 um2            5,150 um2
-utilization               61.8%                63.3% (with macros)
-hold buffers (tree, grt)  1,359 and 74         2,801 and 105
+cells before fill         40,286               56,336
+cell area                 5,523 um2            5,064 um2
+utilization               61.9%                63.5% (with macros)
+hold buffers (tree, grt)  1,402 and 110        3,197 and 1,395
 overflow at global route  0                    0
 router markers            0                    0
-setup at SS               -10.4, -10.4         -83.4, -371.0
-hold at FF                -0.1, -0.1           -33.9, -428.0
-detailed routing          36 min, 13.6 GB      95 min, 21.4 GB
-global routing stage      5 min, 1.8 GB        31 min, 3.6 GB
+setup at SS, routed       -4.1, -4.1           -33.2, -279.9
+setup at SS, after ECO    +20.1, 0.0           -15.8, -18.0
+hold at FF                +2.8, 0.0            -21.8, -220.0
+detailed routing          35 min, 14.1 GB      67 min, 22.3 GB
+global routing stage      8 min, 1.8 GB        23 min, 3.5 GB
 ========================= ==================== ====================
 
-The tile misses only on exchange_grant into grant_q. The top misses setup on
-the exchange grant through the centre's arbiters, from one tile's
-exchange_out registers back to another tile's grant register, and hold on
-ingress registers whose clocks arrive up to 150 ps apart at FF.
+The tile meets timing after the ECO. The top's last setup miss is the
+exchange request into a centre register, and its hold misses run from the
+tiles into egress: the top's register tree is clocked about
+140 ps after the tiles' own registers at FF, which the tree builder's
+balance against the tiles' view insertion does not remove.

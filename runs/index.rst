@@ -17,6 +17,7 @@ r04 top placement             baddeck_fec detail place -42.7    -266.9    not ru
 r05 tile first full pass      fec_tile    sign-off     -9.1     -9.1      +0.1      0          0     5,495 um2, 61.8%
 r06 top first full pass       baddeck_fec sign-off     -83.4    -371.0    -33.9     0          0     5,150 um2, 63.3% [1]_
 r07 tile, grant in the centre fec_tile    sign-off     +20.9    0.0       +2.8      0          0     5,492 um2, 61.9%
+r08 top on the frozen RTL     baddeck_fec sign-off     -15.8    -16.7     -21.8     0          0     5,064 um2, 63.5% [1]_
 === ========================= =========== ============ ======== ========= ========= ========== ===== ====================
 
 .. [1] Top utilization counts the sixteen tiles and three SRAMs as macros.
