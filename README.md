@@ -67,7 +67,9 @@ function, equivalence, crossings, LVS, IR drop and routing, and fails on:
   enclosure);
 - the missing record row.
 
-Each stands in `signoff/pending` with its figure and next step. Both levels
+Each stands in `signoff/pending` with its figure and next step. The
+Makefile does not yet write the top's own abstract LEF and Liberty views for
+hand-off; the tile's are built and feed the top. Both levels
 exceed their cell estimates (tile by 61%, top by 75%); the reasons are in the
 specification's section on the choice of CHIEN_P and in run r01. The ECO
 stage repairs setup only: adding hold buffers and routing them again on the
