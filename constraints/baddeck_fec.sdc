@@ -39,7 +39,10 @@ switch $mode {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# timing views are written without drivers, which write_timing_model would fold into every arc
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 set_load 5 [get_ports m_axis_*]
 

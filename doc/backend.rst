@@ -18,7 +18,7 @@ stage      script                  result
 6_final    flow/finish.tcl         fill, supply check, database, DEF, netlist, SPEF
 6_stream   flow/stream.py          GDS
 6_report   flow/final_report.tcl   timing on the extracted wires, one mode a session
-views      flow/final_views.tcl    abstract LEF and Liberty of the final tile
+views      flow/final_views.tcl    abstract LEF and Liberty of the final tile and top
 ========== ======================= ================================================
 
 ========================= ===================================================
@@ -30,8 +30,9 @@ target                    builds
 ``top-route``
 ``tile-final``,           fill, GDS, timing reports and ``final.png``
 ``top-final``
-``tile-final-views``      ``build/flow/fec_tile/final/``: fec_tile.lef and
-                          fec_tile_slow.lib, _typical.lib, _fast.lib
+``tile-final-views``      ``build/flow/fec_tile/final/``: abstract LEF, Liberty
+                          views at SS, TT and FF
+``top-final-views``       ``build/flow/baddeck_fec/final/``: the same for the top
 ``tile-final-check``,     the design checks of ``flow/check/design.tcl`` on
 ``top-final-check``       the final database
 ``signoff-run``           sign-off of the tile, then of the top
@@ -111,18 +112,17 @@ At the top the tile's cell is filled from the tile's own GDS, with the kit's
 cells inside it shared with the top. The SRAMs have no layout and stay empty
 cells. The stream fails on any other empty cell.
 
-Views of the tile
------------------
+Views
+-----
 
-The abstract LEF is written from the final database with every occupied layer
-(M1 to M5) obstructed. Each Liberty view is written in a session of its own
+The views of both levels are written the same way. The abstract LEF is
+written from the final database with every occupied layer obstructed. Each Liberty view is written in a session of its own
 with one corner loaded, because with several corners every view would get
 the slow clock-to-output. The SDC then leaves out the driving cell, which
 ``write_timing_model`` would count into every arc.
 
 Setup repair at the top is bounded to 100 iterations in each stage, because
-the exchange grant paths miss by far more than repair can gain and each
-iteration there takes seconds. The tile's repair is unbounded.
+each iteration there takes seconds. The tile's repair is unbounded.
 
 Measured
 --------

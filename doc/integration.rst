@@ -5,9 +5,10 @@ baddeck-fec is delivered as one hard macro, ``baddeck_fec``, with its GDS, an
 abstract LEF, Liberty timing views at the slow and fast corners, the final
 netlist, SPEF and SDC. It contains sixteen copies of the hardened tile
 ``fec_tile``, whose own views are delivered too, and three fakeram7_256x256
-SRAMs. The Makefile writes the tile's abstract LEF and Liberty views; the
-top's own are not written yet. This section lists what the surrounding chip
-must provide.
+SRAMs. ``make top-final-views`` writes the top's abstract LEF and its
+Liberty views at SS, TT and FF into ``build/flow/baddeck_fec/final/``. Their
+clock-to-output arcs include the macro's clock insertion, about 570 ps at SS.
+This section lists what the surrounding chip must provide.
 
 Clocks
 ------

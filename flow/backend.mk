@@ -11,7 +11,7 @@ TILE_FINAL := $(TILE_OUT)/final
 TILE_FINAL_VIEWS := $(TILE_FINAL)/$(TILE).lef $(VIEW_CORNERS:%=$(TILE_FINAL)/$(TILE)_%.lib)
 
 .PHONY: tile-cts tile-grt tile-route tile-eco tile-final tile-final-views tile-final-check \
-  top-cts top-grt top-route top-eco top-final top-final-check signoff-run
+  top-cts top-grt top-route top-eco top-final top-final-views top-final-check signoff-run
 
 # Stages from the clock tree to the layout, the same at both levels.
 # $(1) is the level's folder, $(2) the files that only the top reads, and
@@ -70,6 +70,16 @@ $(TILE_FINAL)/$(TILE).lef: $(TILE_FINAL)/views.hash
 $(TILE_FINAL)/$(TILE)_%.lib: $(TILE_FINAL)/views.hash
 	$(call run_stage,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/final_views.tcl)
 
+# hand-off views of the final top, the same way
+TOP_FINAL := $(TOP_OUT)/final
+TOP_FINAL_VIEWS := $(TOP_FINAL)/$(TOP).lef $(VIEW_CORNERS:%=$(TOP_FINAL)/$(TOP)_%.lib)
+$(TOP_FINAL)/views.hash: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.spef $(TILE_FINAL_VIEWS) FORCE
+	$(call hash_inputs,$(filter-out FORCE,$^) $(BACKEND_COMMON) flow/final_views.tcl $(SDC))
+$(TOP_FINAL)/$(TOP).lef: $(TOP_FINAL)/views.hash
+	$(call run_stage,views_lef,$(OPENROAD) flow/final_views.tcl)
+$(TOP_FINAL)/$(TOP)_%.lib: $(TOP_FINAL)/views.hash
+	$(call run_stage,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/final_views.tcl)
+
 # The design checks hold for the final database too. The floorplan checks
 # hold the placed utilization, which the tree and the repairs have raised.
 tile-final-check top-final-check: export CHECK_STAGE := 6_final
@@ -103,11 +113,12 @@ top-grt: $(TOP_OUT)/5_2_grt.odb
 top-route: $(TOP_OUT)/5_3_route.odb
 top-eco: $(TOP_OUT)/5_4_eco.odb
 top-final: $(call final_files,$(TOP_OUT))
+top-final-views: $(TOP_FINAL_VIEWS)
 top-final-check: top-final
 	$(call final_check)
 
 # sign-off of both levels, the top even when the tile fails
-signoff-run: tile-final tile-final-views top-final
+signoff-run: tile-final tile-final-views top-final top-final-views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TILE) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || status=1; \

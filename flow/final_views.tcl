@@ -17,6 +17,10 @@ source $platform/liberty_suppressions.tcl
 foreach lib [kit_liberty $corner] {
   read_liberty $lib
 }
+if {$design ne $tile} {
+  read_liberty $sram_lib
+  read_liberty $::env(TILE_VIEWS)/${tile}_$role.lib
+}
 read_db $out/6_final.odb
 read_spef $out/6_final.spef
 

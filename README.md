@@ -67,9 +67,7 @@ function, equivalence, crossings, LVS, IR drop and routing, and fails on:
   enclosure);
 - the missing record row.
 
-Each stands in `signoff/pending` with its figure and next step. The
-Makefile does not yet write the top's own abstract LEF and Liberty views for
-hand-off; the tile's are built and feed the top. Both levels
+Each stands in `signoff/pending` with its figure and next step. Both levels
 exceed their cell estimates (tile by 61%, top by 75%); the reasons are in the
 specification's section on the choice of CHIEN_P and in run r01. The ECO
 stage repairs setup only: adding hold buffers and routing them again on the
@@ -100,9 +98,10 @@ checks on the final layout and the RTL (`make checks-bad` shows each refusing
 a damaged input), and `make signoff` rebuilds every level to GDS, runs
 sign-off on the tile and then the top, and runs both sets of checks. A stage
 reruns only when the content of its inputs changes. `build/` may be a link to
-a cache folder. The hand-off views of the tile (abstract LEF, Liberty at SS,
-TT and FF) are in `build/flow/fec_tile/final/`, and each level's GDS, netlist,
-DEF and SPEF in `build/flow/<level>/6_final.*`.
+a cache folder. The hand-off views of each level (abstract LEF, Liberty at
+SS, TT and FF, each corner written in a session of its own) are in
+`build/flow/<level>/final/` (`make tile-final-views top-final-views`), and
+its GDS, netlist, DEF and SPEF in `build/flow/<level>/6_final.*`.
 
 Tools: the installed `signoff` command, Yosys with read_slang, OpenROAD, OpenSTA,
 Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy and pytest (CI
