@@ -116,9 +116,9 @@ Views
 -----
 
 The views of both levels are written the same way. The abstract LEF is
-written from the final database with every occupied layer obstructed. Each Liberty view is written in a session of its own
-with one corner loaded, because with several corners every view would get
-the slow clock-to-output. The SDC then leaves out the driving cell, which
+written from the final database with every occupied layer obstructed. Each
+Liberty view is written in a session of its own with one corner loaded,
+because with several corners every view would get the slow clock-to-output. The SDC then leaves out the driving cell, which
 ``write_timing_model`` would count into every arc.
 
 Setup repair at the top is bounded to 100 iterations in each stage, because
