@@ -46,54 +46,10 @@ initialize_floorplan -site $site \
 source $platform/openRoad/make_tracks.tcl
 
 # pins
-# Words and flip bits sit on the north edge, interleaved by local index as the
-# slices arrive from the band, with the round and the flags in the middle.
-# Exchange ports face east and the static and test ports south.
+# Every port takes its edge, layer and place from the tile's pin file.
 suppress_message PPL 70
-proc spread_pins {names side layer} {
-  global width height pin_depth tile_inset
-  set count [llength $names]
-  set along [expr {$side eq "east" ? $height : $width}]
-  set step [expr {($along - 2 * $tile_inset) / $count}]
-  set position [expr {$tile_inset + $step / 2}]
-  foreach name $names {
-    switch $side {
-      north { set location [list $position $height]; set size [list 0.024 $pin_depth] }
-      south { set location [list $position 0]; set size [list 0.024 $pin_depth] }
-      east { set location [list $width $position]; set size [list $pin_depth 0.024] }
-    }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
-    set position [expr {$position + $step}]
-  }
-}
-
-proc bus {name width} {
-  set bits {}
-  for {set i 0} {$i < $width} {incr i} {
-    lappend bits "$name\[$i\]"
-  }
-  return $bits
-}
-
-set north {}
-for {set x 0} {$x < 8} {incr x} {
-  lappend north "word_data\[$x\]" "word_flag\[$x\]" "flip_bits\[$x\]"
-}
-lappend north word_valid word_first word_last {*}[bus word_round 8]
-lappend north flip_request_valid {*}[bus flip_request_round 8]
-for {set x 8} {$x < 16} {incr x} {
-  lappend north "word_data\[$x\]" "word_flag\[$x\]" "flip_bits\[$x\]"
-}
-spread_pins $north north M5
-
-set east [list exchange_out_valid {*}[bus exchange_out_tile 4] {*}[bus exchange_out_index 4] \
-  {*}[bus exchange_out_round 8] exchange_out_flip exchange_grant \
-  exchange_in_valid {*}[bus exchange_in_index 4] {*}[bus exchange_in_round 8] exchange_in_flip]
-spread_pins $east east M4
-
-set south [list {*}[bus scan_in 4] scan_en test_mode {*}[bus tile_index 4] {*}[bus pass_limit 3] \
-  reset clk failed_valid {*}[bus failed_count 5] {*}[bus scan_out 4]]
-spread_pins $south south M5
+source flow/pin_file.tcl
+place_pins_from_file $::env(PINS)
 
 set placed 0
 foreach bterm [$block getBTerms] {

@@ -47,6 +47,8 @@ $(TILE_OUT)/% tile-check: export OUT := $(TILE_OUT)
 $(TOP_OUT)/% top-check: export OUT := $(TOP_OUT)
 $(TILE_OUT)/% tile-check: export SDC := constraints/$(TILE).sdc
 $(TOP_OUT)/% top-check: export SDC := constraints/$(TOP).sdc
+$(TILE_OUT)/% tile-check: export PINS := constraints/$(TILE).pins
+$(TOP_OUT)/% top-check: export PINS := constraints/$(TOP).pins
 
 # tile
 $(TILE_OUT)/1_synth.hash: FORCE
@@ -56,7 +58,7 @@ $(TILE_OUT)/1_synth.v: $(TILE_OUT)/1_synth.hash
 	$(call run_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
 
 $(TILE_OUT)/2_floorplan.hash: $(TILE_OUT)/1_synth.v FORCE
-	$(call hash_inputs,$< $(FLOW_COMMON) flow/floorplan_tile.tcl flow/scan_swap.tcl $(SDC))
+	$(call hash_inputs,$< $(FLOW_COMMON) flow/floorplan_tile.tcl flow/scan_swap.tcl flow/pin_file.tcl $(PINS) $(SDC))
 $(TILE_OUT)/2_floorplan.odb: $(TILE_OUT)/2_floorplan.hash
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan_tile.tcl)
 
@@ -146,9 +148,11 @@ flow-ci: tile-global
 FORCE:
 
 # the floorplan check must refuse a tile with a pin on the wrong edge and a plain
-# flop, and the design check one with too many SLVT cells
+# flop, and one with two pins swapped against the pin file, and the design check
+# one with too many SLVT cells
 flow-check-bad: export DESIGN := $(TILE)
 flow-check-bad: export SDC := constraints/$(TILE).sdc
+flow-check-bad: export PINS := constraints/$(TILE).pins
 flow-check-bad: $(TILE_OUT)/4_1_global.odb
 	@mkdir -p $(TILE_OUT)/bad
 	@OUT=$(TILE_OUT) $(OPENROAD) tests/cases/floorplan_bad.tcl > $(TILE_OUT)/bad/damage.log 2>&1
@@ -157,6 +161,13 @@ flow-check-bad: $(TILE_OUT)/4_1_global.odb
 	else \
 	  grep "^check" $(TILE_OUT)/bad/check.log; echo "flow-check-bad: the check refused the bad floorplan, as it must"; \
 	fi
+	@mkdir -p $(TILE_OUT)/bad_pins
+	@OUT=$(TILE_OUT) $(OPENROAD) tests/cases/pins_swapped.tcl > $(TILE_OUT)/bad_pins/damage.log 2>&1
+	@OUT=$(TILE_OUT)/bad_pins CHECK_STAGE=4_1_global $(OPENROAD) flow/check/floorplan.tcl > $(TILE_OUT)/bad_pins/check.log 2>&1; \
+	status=$$?; grep "^check" $(TILE_OUT)/bad_pins/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^check: FAIL .*the pin file has" $(TILE_OUT)/bad_pins/check.log; then \
+	  echo "flow-check-bad: the check refused the swapped pins, as it must"; \
+	else echo "flow-check-bad: the check passed a tile with swapped pins"; exit 1; fi
 	@mkdir -p $(TILE_OUT)/bad_slvt
 	@OUT=$(TILE_OUT) $(OPENROAD) tests/cases/slvt_bad.tcl > $(TILE_OUT)/bad_slvt/damage.log 2>&1
 	@OUT=$(TILE_OUT)/bad_slvt CHECK_STAGE=4_1_global $(OPENROAD) flow/check/design.tcl > $(TILE_OUT)/bad_slvt/check.log 2>&1; \

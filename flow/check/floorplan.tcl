@@ -92,6 +92,63 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# pins against the pin file: edge, layer, place and order along the edge
+source flow/pin_file.tcl
+set pin_file $::env(PINS)
+set pins [read_pin_file $pin_file]
+if {[catch {check_pin_file_die $pin_file $pins} message]} {
+  lappend failures $message
+}
+set dbu [$block getDbUnitsPerMicron]
+set placed_order [dict create north {} east {} south {} west {}]
+set file_order [dict create north {} east {} south {} west {}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} {
+    continue
+  }
+  if {![dict exists $pins $name]} {
+    lappend failures "pin $name is not in $pin_file"
+    continue
+  }
+  lassign [dict get $pins $name] side layer index offset
+  dict lappend file_order $side [list $index $name]
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [$bpin getBBox]
+  set actual [side_of $bterm]
+  if {$actual ni {north east south west}} {
+    continue
+  }
+  set place [expr {$actual in {north south} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+  dict lappend placed_order $actual [list $place $name]
+  if {$actual ne $side} {
+    lappend failures "pin $name is on the $actual edge, the pin file has $side"
+  }
+  foreach shape [$bpin getBoxes] {
+    if {[[$shape getTechLayer] getName] ne $layer} {
+      lappend failures "pin $name is on [[$shape getTechLayer] getName], the pin file has $layer"
+    }
+  }
+  if {$place != round($offset * $dbu)} {
+    lappend failures [format "pin %s is at %.3f um along the %s edge, the pin file has %.3f" $name [expr {double($place) / $dbu}] $actual $offset]
+  }
+}
+dict for {name pin} [dict remove $pins die] {
+  if {[$block findBTerm $name] eq "NULL"} {
+    lappend failures "$pin_file has a line for $name, which is not a port"
+  }
+}
+foreach side {north east south west} {
+  set expected [lmap item [lsort -integer -index 0 [dict get $file_order $side]] {lindex $item 1}]
+  set actual [lmap item [lsort -integer -index 0 [dict get $placed_order $side]] {lindex $item 1}]
+  for {set i 0} {$i < max([llength $expected], [llength $actual])} {incr i} {
+    if {[lindex $expected $i] ne [lindex $actual $i]} {
+      lappend failures "index $i of the $side edge holds [lindex $actual $i], the pin file has [lindex $expected $i]"
+      break
+    }
+  }
+}
+
 # routing layers: the settings against the targets, and no supply wire above
 # its own top layer (signal wires come with routing)
 set targets [dict create $tile M5 baddeck_fec M7]
