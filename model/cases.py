@@ -29,6 +29,7 @@ WINDOW = P["WINDOW"]
 DECODE_LATENCY = P["DECODE_LATENCY"]
 ISSUE_INTERVAL = P["ISSUE_INTERVAL"]
 MAX_PASSES = P["MAX_PASSES"]
+QUEUE_DEPTH = P["QUEUE_DEPTH"]
 COMPONENTS = frame.COMPONENTS
 MAX_FRAMES = 8
 LAST_ISSUE = WINDOW - 1 - DECODE_LATENCY
@@ -266,7 +267,40 @@ def burst_case():
                           f"{destination} from issue cycle {LAST_ISSUE - 2 * ISSUE_INTERVAL} on; peak queue "
                           f"{peak} messages for tile {peak_destination} at cycle {peak_cycle}")
         frames.append(item)
+    frames += [last_commit_frame(), queue_entry_frame()]
     return frames
+
+
+# Tile 0 also carries a flagged error of round 1 in every pair (x, x + 1), which takes erasure
+# slot 0. Its queue waits on the burst, so a component issues in the last issue cycle and
+# toggles round 1 in the cycle that egress reads the flip bits of word 0.
+def last_commit_frame():
+    destination = 1
+    sources = [0] + list(range(5, TILES))
+    for seed in range(8100, 8200):
+        item = Frame(seed)
+        rng = item.rng
+        for tile in sources:
+            count = SLOTS - 1 if tile == 0 else SLOTS
+            for index in range(PER_TILE):
+                owner = component(tile, index)
+                lows = [int(v) for v in rng.choice(PER_TILE, count, replace=False)]
+                wrong = set(int(v) for v in rng.choice(count, int(rng.integers(1, 3)), replace=False))
+                for slot, low in enumerate(lows):
+                    other = component(destination, index ^ low)
+                    if slot in wrong:
+                        item.error(owner, other, flagged=True)
+                    else:
+                        item.flag(owner, other)
+        for index in range(0, PER_TILE, 2):
+            item.error(component(0, index), component(0, index + 1), flagged=True)
+        item.run()
+        for cycle, source, messages in item.result.window.commits:
+            if cycle == WINDOW - 1 and source // PER_TILE == 0 and messages and \
+                    (messages[0].round, messages[0].flip) == (1, 1):
+                item.notes.append(f"component {source} commits the flip of round 1 in window cycle {cycle}")
+                return item
+    raise RuntimeError("no flip of round 1 committed in the last window cycle")
 
 
 # directed commit rules
@@ -396,7 +430,25 @@ def conflicts_case():
                 break
         else:
             raise RuntimeError(f"conflict variant {variant} fired no directed rule set")
+    frames.append(commit_cycle_frame(4))
     return frames
+
+
+# At pass limit 1 no later pass repairs a flip that a component fails to drop, when the partner's
+# flip reaches it in its own commit cycle.
+def commit_cycle_frame(tile):
+    for seed in range(1000, 1200):
+        item = random_frame(seed, pass_limit=1)
+        item.run()
+        window = item.result.window
+        for message in window.messages:
+            target = message.target
+            if message.flip and target // PER_TILE == tile and \
+                    message.arrival - DECODE_LATENCY in window.issues.get(target, []):
+                item.notes.append(f"component {target} takes the flip of round {message.round} in its commit "
+                                  f"cycle {message.arrival}")
+                return item
+    raise RuntimeError(f"no flip reaches a component of tile {tile} in its commit cycle")
 
 
 # flip list without room
@@ -465,6 +517,30 @@ def fliplist_case():
     if not frames:
         raise RuntimeError("no flip list discard found")
     return frames
+
+
+def queue_position(item, tile, position):
+    serial = 0
+    for cycle, source, messages in sorted(item.result.window.commits, key=lambda entry: entry[0]):
+        if source // PER_TILE != tile:
+            continue
+        for slot, message in enumerate(messages):
+            if serial == position:
+                return slot, message
+            serial += 1
+    return None
+
+
+# the next heavy erasure frame puts a flip in the last queue entry of tile 10 as the first
+# message of a commit
+def queue_entry_frame():
+    item = erasures_frame(6004)
+    item.run()
+    found = queue_position(item, 10, QUEUE_DEPTH - 1)
+    if found is None or found[0] != 0 or not found[1].flip:
+        raise RuntimeError(f"queue entry {QUEUE_DEPTH - 1} of tile 10 holds no leading flip")
+    item.notes.append(f"queue entry {QUEUE_DEPTH - 1} of tile 10 takes a flip as the first message of a commit")
+    return item
 
 
 def erasures_case():
