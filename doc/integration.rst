@@ -37,6 +37,32 @@ pins on the north edge in lane order, with s_axis_tdata[k], s_axis_tuser[k]
 and m_axis_tdata[k] adjacent and lane 0 at the west end, so that the lane
 datapaths of the DSP and the PCS can sit directly above the macro.
 
+Pins
+----
+
+The pin files ``constraints/baddeck_fec.pins`` and ``constraints/fec_tile.pins``
+are the hand-off view of the pin order. Each lists every signal port with its
+edge, layer, index along the edge and the offset of the pin's centre, in the
+format that Floorplan, section Pin files, defines. The floorplan places every
+pin from them and the floorplan check holds the placed pins to them, so the
+pins of the LEF and the GDS are where the files say. The macro's file is
+written for its die of 556.308 x 463.590 um, and every pin is on M5, 0.024 um
+wide and 0.2 um deep.
+
+===== ===== ====================================================================
+edge  pins  order, from the west end
+===== ===== ====================================================================
+north 388   s_axis_tdata[k], s_axis_tuser[k] and m_axis_tdata[k] at indices 3k
+            to 3k + 2 for lanes k = 0 to 127, then s_axis_tvalid, s_axis_tlast,
+            m_axis_tvalid and m_axis_tlast
+south 105   pclk, presetn, psel, penable, pwrite, paddr, pwdata, prdata, pready
+            and pslverr in the west half, rst_n and clk at the middle, then
+            scan_en, test_mode, scan_in and scan_out in the east half
+===== ===== ====================================================================
+
+Buses run from bit 0 upwards. The tile's file gives its 68 north, 33 east and
+25 south pins in the same way, on M5, M4 and M5.
+
 Test
 ----
 

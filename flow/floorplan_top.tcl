@@ -111,42 +111,10 @@ foreach inst $macros {
 }
 
 # pins
-# North: s_axis_tdata[k], s_axis_tuser[k] and m_axis_tdata[k] from lane 0 at
-# the west end, then the valid and last pins. South: APB to the west, clock
-# and reset in the middle, test to the east.
+# Every port takes its edge, layer and place from the top's pin file.
 suppress_message PPL 70
-proc bus {name width} {
-  set bits {}
-  for {set i 0} {$i < $width} {incr i} {
-    lappend bits "$name\[$i\]"
-  }
-  return $bits
-}
-
-proc spread_pins {names side from to} {
-  global width height pin_depth
-  set step [expr {($to - $from) / [llength $names]}]
-  set position [expr {$from + $step / 2}]
-  foreach name $names {
-    set y [expr {$side eq "north" ? $height : 0}]
-    place_pin -pin_name $name -layer M5 -location [list $position $y] -pin_size [list 0.024 $pin_depth] -force_to_die_boundary
-    set position [expr {$position + $step}]
-  }
-}
-
-set north {}
-for {set lane 0} {$lane < 128} {incr lane} {
-  lappend north "s_axis_tdata\[$lane\]" "s_axis_tuser\[$lane\]" "m_axis_tdata\[$lane\]"
-}
-lappend north s_axis_tvalid s_axis_tlast m_axis_tvalid m_axis_tlast
-spread_pins $north north $top_inset [expr {$width - $top_inset}]
-
-set apb [list pclk presetn psel penable pwrite {*}[bus paddr 12] {*}[bus pwdata 32] {*}[bus prdata 32] pready pslverr]
-set test [list scan_en test_mode {*}[bus scan_in 9] {*}[bus scan_out 9]]
-set middle [expr {$width / 2}]
-spread_pins $apb south $top_inset [expr {$middle - 10}]
-spread_pins {rst_n clk} south [expr {$middle - 4}] [expr {$middle + 4}]
-spread_pins $test south [expr {$middle + 10}] [expr {$width - $top_inset}]
+source flow/pin_file.tcl
+place_pins_from_file $::env(PINS)
 
 set open_ports 0
 foreach bterm [$block getBTerms] {

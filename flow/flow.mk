@@ -93,7 +93,7 @@ $(TOP_OUT)/1_synth.v: $(TOP_OUT)/1_synth.hash
 	$(call run_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
 
 $(TOP_OUT)/2_floorplan.hash: $(TOP_OUT)/1_synth.v $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_slow.lib FORCE
-	$(call hash_inputs,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/floorplan_top.tcl flow/scan_swap.tcl $(SDC))
+	$(call hash_inputs,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/floorplan_top.tcl flow/scan_swap.tcl flow/pin_file.tcl $(PINS) $(SDC))
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_floorplan.hash
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan_top.tcl)
 
