@@ -13,6 +13,7 @@ all: cases flow
 -include tests/scan/scan.mk
 -include tests/xprop/xprop.mk
 -include tests/exchange/exchange.mk
+-include tests/workload/workload.mk
 
 # expected outputs follow the model and the parameters by content
 cases:

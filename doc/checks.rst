@@ -4,8 +4,8 @@ Project checks
 The sign-off command judges function, equivalence, crossings, timing of each
 level, the layout, power and the decks. The checks below cover what it does
 not measure: the scan chains, unknown values after reset, the exchange
-latency, timing of the whole hierarchy flat, and the floorplan and threshold
-voltage targets. ``make checks`` runs them on the final layout and the RTL,
+latency, the workload figures on the final netlists, timing of the whole
+hierarchy flat, and the floorplan and threshold voltage targets. ``make checks`` runs them on the final layout and the RTL,
 and ``make checks-bad`` runs each on a damaged input that it must refuse.
 ``make signoff`` runs both after the sign-off runs.
 
@@ -21,6 +21,8 @@ scan shift simulation            ``scan-tile``, ``scan-top``  every chain shifts
                                                               the length and inversion of its netlist
 four-state simulation            ``xprop``                    no control output unknown after reset
 exchange latency                 ``exchange-latency``         at most 3 cycles without contention
+workload figures                 ``workload-figures-rtl``,    throughput, frame latency and exchange
+                                 ``workload-figures-netlist`` latency of the workload, see below
 flat timing                      ``flat-timing``              setup and hold slack >= 0 at SS and FF in
                                                               both modes, clk skew at most 100 ps
 ================================ ============================ ==========================================
@@ -108,6 +110,77 @@ centre's clear falls in every tile's last window cycle, so that the grant
 registers, held in the centre, empty with the tiles' queues.
 ``exchange-latency-bad`` adds a register stage behind the centre registers,
 and ``exchange-clear-bad`` moves the centre's clear one cycle later.
+
+Workload figures
+----------------
+
+The testbench's workload run sends the eight frames of the workload case back
+to back at pass limit 4 and checks every output word against the reference
+model. It prints the throughput after decoding (information bits of the frames
+out over the cycles from the first output word to the last) and the largest
+frame latency and its spread, counted from the cycle in which a frame's last
+word is on s_axis to the cycle in which its first word is on m_axis.
+``tests/workload/workload_tb.sv`` runs that testbench unchanged and adds a
+monitor of the exchange, which samples the output register and grant register
+of every tile, each tile's exchange input register and the centre's clear on
+the falling edge of clk.
+
+A message starts in the first cycle in which it is in its source's output
+register. It wins arbitration in the cycle before its grant register is 1, and
+reaches the destination state at the end of the cycle in which it is in the
+destination's input register. Latency counts both of these cycles, so the
+specified path is 3. Arbitration is the only place between the output register
+and the destination state where a message can wait, because the centre register
+and the input register move every cycle. A message is therefore contended when
+it does not win in its first cycle, that is, when another source requests the
+same destination in that cycle and comes first in the round-robin order. Time
+spent in the source tile's queue comes before the output register and is not
+part of the exchange latency. Messages still in flight when the centre clears
+at the end of a window are counted as dropped, and one that had won arbitration
+more than a cycle before the clear is an error.
+
+========================================= =========================== ==========
+figure                                    meaning                     bar
+========================================= =========================== ==========
+``throughput_gbps``                       throughput after decoding   >= 106.25
+``latency_cycles``                        largest frame latency       <= 280
+``latency_spread_cycles``                 largest less smallest       0
+``exchange_uncontended_max_cycles``       uncontended messages        <= 3
+``exchange_uncontended_messages``         measured, over the run      >= 400
+``exchange_granted_max_cycles``           from the winning cycle,     <= 3
+                                          every message
+``exchange_errors``                       unmatched, lost or late     0
+                                          messages
+``exchange_contended_*_cycles``           smallest, largest, mean and reported
+                                          spread under contention
+========================================= =========================== ==========
+
+``build/workload/MODE/figures.txt`` holds every figure, a histogram of the
+exchange latency and the run (target, commit, and the date and SHA-256 prefix
+of each netlist). A missing figure, a testbench failure, a crash or a time-out
+fails the check.
+
+On the RTL the top's own sources run under Verilator as in the exchange latency
+check. ``workload-figures-netlist`` runs the top's final netlist from
+``build/flow/baddeck_fec/6_final.v`` with the tile's final netlist in all sixteen
+instances, the kit's cell models as in the scan shift simulation, and the
+SRAM model of ``tests/top/models``. The tile is verilated as a block of its own,
+and Verilator cannot reach into such a block, so a copy of the tile netlist
+gets one output port driven by the flops of the input register
+(``message_valid``, ``message_round``, ``message_flip``, and the index flops,
+which synthesis names ``message_component[3:0]``). The other signals are the
+nets on the ports of each ``fec_tile`` instance and the net
+``exchange_centre/clear_now``. The probe port is an assignment and changes no
+cell. The whole workload runs on the netlist in about 2 s, after a build of
+about 6.5 minutes on four jobs that peaks at 2.2 GB. The simulation has no delays, so the figures are counted
+in cycles of the 1.0 GHz clock, whose timing is sign-off's part.
+
+``workload-figures-bad`` applies ``tests/cases/tile_exchange_input_extra_stage.patch``,
+which adds a register in front of each tile's exchange input register, and
+passes only if the RTL run fails for an uncontended latency over 3 cycles.
+The testbench itself passes on that variant, because one more cycle of
+exchange does not change the workload's corrections. Only the RTL part is in
+``make checks``.
 
 Flat timing
 -----------
