@@ -8,7 +8,8 @@ BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
 MODES := func shift
 
 TILE_FINAL := $(TILE_OUT)/final
-TILE_FINAL_VIEWS := $(TILE_FINAL)/$(TILE).lef $(VIEW_CORNERS:%=$(TILE_FINAL)/$(TILE)_%.lib)
+TILE_FINAL_VIEWS := $(TILE_FINAL)/$(TILE).lef $(VIEW_CORNERS:%=$(TILE_FINAL)/$(TILE)_%.lib) \
+  $(VIEW_CORNERS:%=$(TILE_FINAL)/$(TILE)_%.clock)
 
 .PHONY: tile-cts tile-grt tile-route tile-eco tile-final tile-final-views tile-final-check \
   top-cts top-grt top-route top-eco top-final top-final-views top-final-check signoff-run
@@ -60,7 +61,7 @@ $(1)/6_final_%.timing: $(1)/6_final.spef constraints/$(notdir $(1)).sdc flow/fin
 endef
 
 $(eval $(call backend_stages,$(TILE_OUT),,))
-$(eval $(call backend_stages,$(TOP_OUT),$(TILE_FINAL_VIEWS),$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_FINAL)/$(TILE).lef $(TILE_OUT)/6_final.gds))
+$(eval $(call backend_stages,$(TOP_OUT),$(TILE_FINAL_VIEWS) flow/clock_top.tcl,$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_FINAL)/$(TILE).lef $(TILE_OUT)/6_final.gds))
 
 # views of the final tile, one corner a session
 $(TILE_FINAL)/views.hash: $(TILE_OUT)/6_final.odb $(TILE_OUT)/6_final.spef FORCE
@@ -69,6 +70,7 @@ $(TILE_FINAL)/$(TILE).lef: $(TILE_FINAL)/views.hash
 	$(call run_stage,views_lef,$(OPENROAD) flow/final_views.tcl)
 $(TILE_FINAL)/$(TILE)_%.lib: $(TILE_FINAL)/views.hash
 	$(call run_stage,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/final_views.tcl)
+$(TILE_FINAL)/$(TILE)_%.clock: $(TILE_FINAL)/$(TILE)_%.lib ;
 
 # hand-off views of the final top, the same way
 TOP_FINAL := $(TOP_OUT)/final

@@ -6,10 +6,13 @@ set top_layer [lindex $layers 1]
 
 # clock tree and repair
 set clock_buffer BUFx12_ASAP7_75t_L
-set hold_margin 8.0
 
-# The top's exchange grant misses by far more than repair can gain, and each
-# of its repair iterations takes seconds, so setup repair there is bounded.
+# Hold inside the tile reads a few ps worse in the flat timing of the top
+# than in the tile alone, so the tile keeps a wider margin.
+set hold_margin [expr {$design eq $tile ? 16.0 : 8.0}]
+
+# Each setup repair iteration at the top takes seconds, so repair there is
+# bounded.
 set setup_repair {-setup -repair_tns 100}
 if {$design ne $tile} {
   lappend setup_repair -max_iterations 100

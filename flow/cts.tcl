@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 
 # The tree builder puts SRAMs on the tiles' macro tree, which clocks them far
 # ahead of the registers that they talk to. Their clock pins leave the tree
-# here and join a register leaf afterwards.
+# here and join a leaf of the band's registers afterwards.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram} {
@@ -22,65 +22,10 @@ foreach inst [$block getInsts] {
 }
 
 # tree
-# Tiles count with the insertion delay of their timing view. At the top the
-# builder's own choice of 50 um leaf clusters gave ingress registers side by
-# side clocks 150 ps apart at FF once routed, so the leaves there are halved.
-set cts_options {-sink_clustering_enable -repair_clock_nets -dont_use_dummy_load}
-if {$design ne $tile} {
-  lappend cts_options -sink_clustering_size 10 -sink_clustering_max_diameter 25
-}
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer {*}$cts_options
-
-# srams onto the nearest leaf that drives clk registers
-proc register_leaves {port} {
-  set block [ord::get_db_block]
-  set leaves {}
-  set nets [list [[$block findBTerm $port] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[string match BUF* [$master getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[string match SDF* [$master getName]] && [$net getName] ni $leaves} {
-        lappend leaves [$net getName]
-      }
-    }
-  }
-  return $leaves
-}
-
-if {[llength $sram_pins]} {
-  set leaves {}
-  foreach name [register_leaves clk] {
-    set net [$block findNet $name]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend leaves [list $net $x $y]
-      }
-    }
-  }
-  foreach pin $sram_pins {
-    set box [$pin getBBox]
-    set best ""
-    set distance 1e12
-    foreach leaf $leaves {
-      lassign $leaf net x y
-      set d [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-      if {$d < $distance} {
-        set distance $d
-        set best $net
-      }
-    }
-    $pin connect $best
-    puts [format "cts: [[$pin getInst] getName]/clk on [$best getName], driver %.1f um away" [expr {$distance / 1000.0}]]
-  }
+if {$design eq $tile} {
+  clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+} else {
+  source flow/clock_top.tcl
 }
 
 estimate_parasitics -placement

@@ -29,3 +29,30 @@ set ::timing_view 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 write_timing_model -library_name ${design}_$role -cell_name $design $views/${design}_$role.lib
+
+# clock insertion from the clk pin to the registers, which a parent's tree
+# allows for at this pin
+set late {}
+set early {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival ne "INF"} {
+    lappend late $arrival
+    lappend early [get_property $pin arrival_min_rise]
+  }
+}
+if {![llength $late]} {
+  error "views: no clocked register pins"
+}
+set file [open $views/${design}_$role.clock w]
+foreach name {late early} {
+  set values [lsort -real [set $name]]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  puts $file [format "%s_min_ps %.1f" $name [lindex $values 0]]
+  puts $file [format "%s_mean_ps %.1f" $name [expr {$sum / [llength $values]}]]
+  puts $file [format "%s_max_ps %.1f" $name [lindex $values end]]
+}
+close $file
