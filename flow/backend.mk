@@ -61,7 +61,7 @@ $(1)/6_final_%.timing: $(1)/6_final.spef constraints/$(notdir $(1)).sdc flow/fin
 endef
 
 $(eval $(call backend_stages,$(TILE_OUT),,))
-$(eval $(call backend_stages,$(TOP_OUT),$(TILE_FINAL_VIEWS) flow/clock_top.tcl,$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_FINAL)/$(TILE).lef $(TILE_OUT)/6_final.gds))
+$(eval $(call backend_stages,$(TOP_OUT),$(TILE_FINAL_VIEWS) flow/clock_top.tcl flow/clock_report.tcl,$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_FINAL)/$(TILE).lef $(TILE_OUT)/6_final.gds))
 
 # views of the final tile, one corner a session
 $(TILE_FINAL)/views.hash: $(TILE_OUT)/6_final.odb $(TILE_OUT)/6_final.spef FORCE

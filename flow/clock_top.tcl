@@ -1,13 +1,17 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster $clock_buffer]
+set trunk_buffer BUFx24_ASAP7_75t_L
 set clk_net [[$block findBTerm clk] getNet]
 
 # a clock buffer at (x, y) in um on the given net, driving a new net
-proc clock_stage {name x y input_net} {
+proc clock_stage {name x y input_net {master ""}} {
   global block buffer_master site_width row_height
-  set inst [odb::dbInst_create $block $buffer_master clk_$name]
-  set half [expr {[$buffer_master getWidth] / 2}]
+  if {$master eq ""} {
+    set master $buffer_master
+  }
+  set inst [odb::dbInst_create $block $master clk_$name]
+  set half [expr {[$master getWidth] / 2}]
   set x [expr {round($x / $site_width) * round($site_width * 1000) - $half}]
   set y [expr {round($y / $row_height) * round($row_height * 1000)}]
   $inst setLocation $x $y
@@ -19,11 +23,11 @@ proc clock_stage {name x y input_net} {
   return $net
 }
 
-proc clock_chain {name points input_net} {
+proc clock_chain {name points input_net {master ""}} {
   set index 0
   foreach point $points {
     lassign $point x y
-    set input_net [clock_stage ${name}_$index $x $y $input_net]
+    set input_net [clock_stage ${name}_$index $x $y $input_net $master]
     incr index
   }
   return $input_net
@@ -145,8 +149,9 @@ set tile_mid_y [expr {([lindex $pin_rows 0] + [lindex $pin_rows end]) / 2}]
 set hub_y $tile_mid_y
 set band_y [expr {($band_floor + $height) / 2}]
 
-set trunk_net [clock_chain trunk [list [list $trunk_x 3] [list $centre_x [expr {$hub_y / 2}]] [list $centre_x $hub_y]] $clk_net]
-set band_trunk [clock_chain band_trunk [list [list $centre_x [expr {($hub_y + $band_y) / 2}]] [list $centre_x $band_y]] $trunk_net]
+set wide_master [$db findMaster $trunk_buffer]
+set trunk_net [clock_chain trunk [list [list $trunk_x 3] [list $centre_x $hub_y]] $clk_net $wide_master]
+set band_trunk [clock_chain band_trunk [list [list $centre_x [expr {($hub_y + $band_y) / 2}]] [list $centre_x $band_y]] $trunk_net $wide_master]
 
 set roots(centre) [list $centre_x $hub_y $trunk_net]
 set roots(core) [list $centre_x $hub_y $trunk_net]
@@ -155,51 +160,46 @@ set roots(ports) [list $centre_x [expr {$height - 12}] $band_trunk]
 
 # tiles
 # An H-tree from the hub: a branch to each half's vertical channel, one to
-# the middle of each quarter's two rows, one into the channel under each row
-# of clock pins, and a leaf buffer under each pin. Every level is the same
-# length in the two halves, as the east half is mirrored.
-set tiles_root [clock_stage tiles_root $centre_x $hub_y $trunk_net]
-set group_net(tiles) $tiles_root
-set group_root(tiles) [$block findInst clk_tiles_root]
-set delay_input(tiles) $trunk_net
-set delay_point(tiles) [list $centre_x $hub_y]
-set delay_stages(tiles) 0
-foreach half {west east} pair [list [lrange $columns 0 1] [lrange $columns 2 3]] {
+# the middle of each quarter's two rows, and a leaf buffer in the channel
+# under each row of clock pins, halfway to its tile's pin. Every level is the
+# same length in the two halves, as the east half is mirrored. The wider
+# buffer drives the long levels and the tile pins.
+set tile_leaves {}
+foreach half {west east} pair [list [lrange $columns 0 1] [lrange $columns 2 3]] side {-1 1} {
   set half_x [channel_between {*}$pair]
-  set half_net [clock_stage tiles_$half $half_x $tile_mid_y $tiles_root]
+  set drive_net [clock_stage tiles_${half}_drive [expr {$centre_x + 2.0 * $side}] $hub_y $trunk_net $wide_master]
+  set half_net [clock_stage tiles_$half $half_x $tile_mid_y $drive_net $wide_master]
   foreach quarter {south north} row_pair [list [lrange $pin_rows 0 1] [lrange $pin_rows 2 3]] {
     set quarter_y [expr {([lindex $row_pair 0] + [lindex $row_pair 1]) / 2}]
-    set quarter_net [clock_stage tiles_${half}_$quarter $half_x $quarter_y $half_net]
+    set quarter_net [clock_stage tiles_${half}_$quarter $half_x $quarter_y $half_net $wide_master]
     foreach pin_y $row_pair {
-      set row_net [clock_stage tiles_${half}_[expr {int($pin_y)}] $half_x [expr {$pin_y - 4.0}] $quarter_net]
       foreach iterm $sinks(tiles) {
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
         if {abs([$box yMin] / 1000.0 - $pin_y) < 0.01 && ($x < $centre_x) == ($half eq "west")} {
-          set leaf_net [clock_stage tiles_leaf_[string map {[ _ ] _ . _} [[$iterm getInst] getName]] $x [expr {$pin_y - 2.0}] $row_net]
+          set leaf_net [clock_stage tiles_leaf_[string map {[ _ ] _ . _} [[$iterm getInst] getName]] \
+            [expr {($x + $half_x) / 2}] [expr {$pin_y - 4.0}] $quarter_net $wide_master]
           $iterm disconnect
           $iterm connect $leaf_net
+          lappend tile_leaves $leaf_net
         }
       }
     }
   }
 }
 
-# register groups' drivers, each behind a delay line that the balance step lengthens
+# register groups' drivers
 foreach group [lrange $groups 1 end] {
   lassign $roots($group) x y net
-  set delay_input($group) $net
-  set delay_point($group) [list $x $y]
-  set delay_stages($group) 0
   set group_net($group) [clock_stage ${group}_root $x $y $net]
-  set group_root($group) [$block findInst clk_${group}_root]
   foreach iterm $sinks($group) {
     $iterm disconnect
     $iterm connect $group_net($group)
   }
 }
 
-set cts_options {-sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -sink_clustering_size 24 -sink_clustering_max_diameter 40}
+set cts_options {-sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -sink_clustering_size 16 -sink_clustering_max_diameter 30
+  -balance_levels -distance_between_buffers 60}
 set tree_nets {}
 foreach group [lrange $groups 1 end] {
   lappend tree_nets [$group_net($group) getName]
@@ -255,15 +255,20 @@ foreach pin $sram_pins {
 set sram_pins {}
 
 # balance
-# Arrivals are the mean late arrival at SS and the mean early arrival at FF.
-# A tile's registers are reached its own insertion after its clock pin, as its
-# timing view gives it. The exchange centre is clocked later by centre_lead,
-# which the request path from the tiles' output registers takes and the
-# centre's short paths back to the tiles can give.
+# Every leaf of the trees is brought to a common arrival by a delay line in
+# front of its driver, since the builder's trees alone spread over 120 ps
+# and more within one group. Arrivals are the mean late arrival of a leaf's
+# sinks at SS. A tile's registers are reached its own insertion after its
+# clock pin, as its timing view gives it. The exchange centre is clocked
+# later by centre_lead, which the request path from the tiles' output
+# registers takes and the centre's short paths back to the tiles can give.
+# The target is the later of the tiles' registers and the given percentile of
+# the register leaves, and leaves later than it are left as they are.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set stage_delay 24.0
 set centre_lead 50.0
+set target_percentile 0.97
 
 proc tile_insertion {role} {
   set file [open $::env(TILE_VIEWS)/[set ::tile]_$role.clock]
@@ -272,52 +277,155 @@ proc tile_insertion {role} {
   return $values
 }
 set tile_late [dict get [tile_insertion slow] late_mean_ps]
-set tile_early [dict get [tile_insertion fast] early_mean_ps]
 set offsets [dict create tiles [expr {-$tile_late}] ports 0.0 band 0.0 centre $centre_lead core 0.0]
 
-proc group_arrivals {} {
-  global groups sinks
-  set result {}
-  foreach group $groups {
-    set late 0.0
-    set early 0.0
-    set count 0
-    foreach iterm $sinks($group) {
+# sinks on a net that also feeds buffers get a leaf buffer of their own
+proc split_mixed_nets {root} {
+  global block
+  set nets [list $root]
+  set index 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set sinks {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+        incr buffers
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$buffers && [llength $sinks]} {
+      set x 0.0
+      set y 0.0
+      foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] ix iy
+        set x [expr {$x + $ix / 1000.0}]
+        set y [expr {$y + $iy / 1000.0}]
+      }
+      set count [llength $sinks]
+      set leaf [clock_stage split_[$net getName] [expr {$x / $count}] [expr {$y / $count}] $net]
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+    }
+  }
+}
+foreach group [lrange $groups 1 end] {
+  split_mixed_nets $group_net($group)
+}
+estimate_parasitics -placement
+
+set leaves {}
+foreach net $tile_leaves {
+  lappend leaves [list tiles $net [[$net getFirstOutput] getInst]]
+}
+foreach group [lrange $groups 1 end] {
+  foreach net [leaf_nets $group_net($group)] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend leaves [list $group $net [$iterm getInst]]
+      }
+    }
+  }
+}
+
+proc leaf_arrival {net} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set late [expr {$late + [get_property $pin arrival_max_rise]}]
-      set early [expr {$early + [get_property $pin arrival_min_rise]}]
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
       incr count
     }
-    dict set result $group [list [expr {$late / $count}] [expr {$early / $count}]]
   }
-  return $result
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# delay in front of a driver, in buffer stages placed at the driver
+proc add_delay {driver stages tag} {
+  lassign [$driver getLocation] x y
+  for {set i 0} {$i < $stages} {incr i} {
+    set input [$driver findITerm A]
+    set delay_net [clock_stage delay_[$driver getName]_${tag}_$i [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$input getNet]]
+    $input disconnect
+    $input connect $delay_net
+  }
 }
 
 for {set round 0} {$round < 4} {incr round} {
-  set arrivals [group_arrivals]
-  set target -1e9
-  foreach group $groups {
-    set target [expr {max($target, [lindex [dict get $arrivals $group] 0] - [dict get $offsets $group])}]
+  set normalised {}
+  foreach leaf $leaves {
+    lassign $leaf group net driver
+    set arrival [leaf_arrival $net]
+    lappend normalised [expr {$arrival - [dict get $offsets $group]}]
   }
-  set added 0
-  foreach group $groups {
-    lassign [dict get $arrivals $group] late early
-    set need [expr {$target + [dict get $offsets $group] - $late}]
-    puts [format "clock: round %d %-6s SS %6.1f ps FF %6.1f ps, %5.1f ps short of the target" $round $group $late $early $need]
-    set stages [expr {int(floor($need / $stage_delay + 0.5))}]
-    for {set i 0} {$i < $stages} {incr i} {
-      lassign $delay_point($group) x y
-      set net [clock_stage ${group}_delay_$delay_stages($group) $x $y $delay_input($group)]
-      set iterm [$group_root($group) findITerm A]
-      $iterm disconnect
-      $iterm connect $net
-      set delay_input($group) $net
-      incr delay_stages($group)
-      incr added
+  if {$round == 0} {
+    set sorted [lsort -real $normalised]
+    set target [lindex $sorted [expr {int($target_percentile * ([llength $sorted] - 1))}]]
+    foreach leaf $leaves value $normalised {
+      if {[lindex $leaf 0] eq "tiles"} {
+        set target [expr {max($target, $value)}]
+      }
     }
+    foreach group $groups {
+      set values {}
+      foreach leaf $leaves value $normalised {
+        if {[lindex $leaf 0] eq $group} {
+          lappend values $value
+        }
+      }
+      set values [lsort -real $values]
+      set last [expr {[llength $values] - 1}]
+      puts [format "clock: %-6s %3d leaves, normalised arrival %.1f, %.1f, %.1f, %.1f and %.1f ps at 0, 10, 50, 90 and 100%%" $group [llength $values] \
+        [lindex $values 0] [lindex $values [expr {int(0.1 * $last)}]] [lindex $values [expr {int(0.5 * $last)}]] [lindex $values [expr {int(0.9 * $last)}]] [lindex $values end]]
+    }
+    puts [format "clock: %d leaves from %.1f to %.1f ps, target %.1f ps" [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
   }
+  # what every leaf of a group lacks goes in front of the group's root once
+  set added 0
+  if {$round == 0} {
+    foreach group [lrange $groups 1 end] {
+      set least 1e9
+      foreach leaf $leaves value $normalised {
+        if {[lindex $leaf 0] eq $group} {
+          set least [expr {min($least, $target - $value)}]
+        }
+      }
+      set stages [expr {int(floor($least / $stage_delay))}]
+      add_delay [$block findInst clk_${group}_root] $stages root
+      incr added $stages
+    }
+    puts "clock: $added delay stages at the group roots"
+    estimate_parasitics -placement
+    continue
+  }
+  foreach leaf $leaves value $normalised {
+    lassign $leaf group net driver
+    set stages [expr {int(floor(($target - $value) / $stage_delay + 0.5))}]
+    add_delay $driver $stages $round
+    incr added $stages
+  }
+  puts "clock: round $round added $added delay stages"
   if {!$added} {
     break
   }
   estimate_parasitics -placement
 }
+
+source flow/clock_report.tcl
+report_clock_groups $reports/5_1_cts_clock.txt
+
+# long data wires
+# With the stock margins the centre's long nets left 29 pins above the 320 ps
+# slew limit after detailed routing, so they are buffered here, before
+# routing, against a limit a fifth lower.
+repair_design -slew_margin 20 -cap_margin 20

@@ -12,3 +12,8 @@ read_constraints $::env(SDC)
 
 report_corners 6_final_$mode $out/6_final_$mode.timing
 report_paths 6_final_$mode
+
+if {$design ne $tile} {
+  source flow/clock_report.tcl
+  report_clock_groups $reports/6_final_${mode}_clock.txt
+}

@@ -5,13 +5,22 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# rails on M1 and M2, M5 straps over the band and the strips, and an M8 and M9
-# mesh that reaches down to every M5 strap, the tiles' own too
+# rails on M1 and M2, M5 straps over the band and the strips, M6 and M7 straps
+# over the whole die, and an M8 and M9 mesh. Each pair of neighbouring layers
+# is joined on its own: a via stack from M5 straight to M8 leaves M6 and M7
+# pads as tall as the M8 strap, above the deck's 640 nm for M6, with V7 cuts
+# at the edge of a 54 nm M7 pad.
+set m6_width 0.288
+set m7_width 0.544
 set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $top_strap_width -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] \
+  -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$top_strap_pitch / 2 - $m6_width}] \
+  -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$top_strap_pitch / 2 - $m7_width}] \
   -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
@@ -19,20 +28,22 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pit
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# the kit's default V6 and V8 arrays break the cut spacing rules
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# the kit's default V5 to V8 arrays break the cut spacing rules
+add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # tiles: their M5 straps are their supply pins
 define_pdn_grid -name tiles -macro -cells $tile -voltage_domains Core -grid_over_pg_pins
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tiles -layers {M5 M6} -cut_pitch {0.078 0.078}
 
 # srams: M5 straps across the M4 supply pins
 define_pdn_grid -name srams -macro -cells $sram -voltage_domains Core -grid_over_boundary \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid srams -layer M5 -width $top_strap_width -spacing 0.072 -pitch $tile_strap_pitch -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid srams -layers {M5 M6} -cut_pitch {0.078 0.078}
 
 pdngen
 check_supply
