@@ -5,19 +5,28 @@ Every run that decided something, at both levels. Timing is at SS (0.63 V,
 100 C) with 5% derates and 30 ps of setup uncertainty; before the clock tree
 the clocks are ideal. Areas are standard-cell areas without fill or taps.
 
-=== ========================= =========== ============ ======== ========= ========= ========== ===== ====================
-id  run                       level       stage        WNS (ps) TNS (ps)  hold (ps) overflow   DRC   area
-=== ========================= =========== ============ ======== ========= ========= ========== ===== ====================
-r01 first synthesis, P = 32   fec_tile    synthesis    n/a      n/a       n/a       n/a        n/a   40,026 cells
-r01 first synthesis, P = 24   fec_tile    synthesis    n/a      n/a       n/a       n/a        n/a   38,712 cells
-r01 first synthesis           baddeck_fec synthesis    n/a      n/a       n/a       n/a        n/a   27,502 own cells
-r02 model, workload frames    model       decode       n/a      n/a       n/a       n/a        n/a   8 of 8 frames clean
-r03 tile placement            fec_tile    detail place +4.2     0.0       not run   not run    n/a   5,308 um2, 59.3%
-r04 top placement             baddeck_fec detail place -42.7    -266.9    not run   not run    n/a   4,427 um2, 63.0% [1]_
-r05 tile first full pass      fec_tile    sign-off     -9.1     -9.1      +0.1      0          0     5,495 um2, 61.8%
-r06 top first full pass       baddeck_fec sign-off     -83.4    -371.0    -33.9     0          0     5,150 um2, 63.3% [1]_
-r07 tile, grant in the centre fec_tile    sign-off     +20.9    0.0       +2.8      0          0     5,492 um2, 61.9%
-r08 top on the frozen RTL     baddeck_fec sign-off     -15.8    -16.7     -21.8     0          0     5,064 um2, 63.5% [1]_
-=== ========================= =========== ============ ======== ========= ========= ========== ===== ====================
+=== ========================= =========== ============ ======== ========= ========= ========== ============ =========== ========== ====================
+id  run                       level       stage        WNS (ps) TNS (ps)  hold (ps) overflow   DRC          hold bufs   clk (ps)   area
+=== ========================= =========== ============ ======== ========= ========= ========== ============ =========== ========== ====================
+r01 first synthesis, P = 32   fec_tile    synthesis    n/a      n/a       n/a       n/a        n/a          n/a         n/a        40,026 cells
+r01 first synthesis, P = 24   fec_tile    synthesis    n/a      n/a       n/a       n/a        n/a          n/a         n/a        38,712 cells
+r01 first synthesis           baddeck_fec synthesis    n/a      n/a       n/a       n/a        n/a          n/a         n/a        27,502 own cells
+r02 model, workload frames    model       decode       n/a      n/a       n/a       n/a        n/a          n/a         n/a        8 of 8 frames clean
+r03 tile placement            fec_tile    detail place +4.2     0.0       not run   not run    n/a          n/a         ideal      5,308 um2, 59.3%
+r04 top placement             baddeck_fec detail place -42.7    -266.9    not run   not run    n/a          n/a         ideal      4,427 um2, 63.0% [1]_
+r05 tile first full pass      fec_tile    sign-off     -9.1     -9.1      +0.1      0          0 / 0        not kept    not kept   5,495 um2, 61.8%
+r06 top first full pass       baddeck_fec sign-off     -83.4    -371.0    -33.9     0          0 / not run  not kept    not kept   5,150 um2, 63.3% [1]_
+r07 tile, grant in the centre fec_tile    sign-off     +20.9    0.0       +2.8      0          0 / 0        not kept    283        5,492 um2, 61.9%
+r08 top on the frozen RTL     baddeck_fec sign-off     -15.8    -16.7     -21.8     0          0 / 2,517    3,197+1,395 573, 705   5,064 um2, 63.5% [1]_
+=== ========================= =========== ============ ======== ========= ========= ========== ============ =========== ========== ====================
+
+Hold is the worst hold slack at FF. DRC gives the router's markers, then the
+markers of the sign-off deck in classes beyond a stock block's (r08: M6.W.2
+2,160 and V7.M7.EN.1 357); 0 means that the deck's check passed. Hold buffers
+are those that the clock tree stage and the global route stage added. The
+clock column gives the mean arrival of clk at the level's registers at SS,
+from sign-off's clock report, and at the top also the latest arrival at any
+register, tiles' registers included, from the flat check. "not kept" marks a
+figure whose log was overwritten by a later run.
 
 .. [1] Top utilization counts the sixteen tiles and three SRAMs as macros.
