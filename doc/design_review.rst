@@ -226,3 +226,144 @@ bench's runs.
        figures; 60 bench runs compared old against new with identical outputs;
        the exchange latency check, which also asserts that the centre's clear
        falls in every tile's last window cycle.
+
+Crossing and commit deadline rules
+----------------------------------
+
+The stand-back rule for crossing commits, and the commit deadline with the
+flush at the window's end that replaced the end-of-window drain, were reviewed
+from the requirements and the design specification alone. The round worked
+the cases below through the specification and the reference model, on random
+frames with E errors, half of them flagged, and 30 further flags at pass limit
+4 (``cases.random_frame(seed, errors=E)``). Crossings in two tiles and in one,
+a resolution against a flip, the queue rule under contention and the commit
+deadline held, and the model's invariant held in each of more than 3,000
+frames. R14 and R15 are faults of the decoding rule and stay open, because
+the RTL is frozen and implements the rule as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 34 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R14
+     - A component in two crossings with different roles is left standing
+       back with its partner. Seed 10022, E = 40: on bit (171, 239), round
+       0x44, component 171 (tile 10) is the lower end, and on bit (153, 171),
+       round 0x32, it is the higher end. 153 commits in cycle 21, 171 and 239
+       in cycle 22, so both bits cross. 239 stands back on 0x44 in cycle 26,
+       171 stands back on 0x32 in cycle 27, and 153's second flip of 0x32 sets
+       that again in cycle 80. Both ends of 0x44 end stale and dirty with 0x44
+       in both lists, so the bit stays wrong, though each end's final
+       syndrome decodes to that flip. Seeds 10000 to 10599 at E = 40 end with
+       31 wrong bits in 27 frames (4.5%), each on a crossed bit: 19 with both
+       ends stale, 9 of the kind of R15, 3 crossed in the last pass. At
+       E = 100, 300 frames end with 49 wrong bits, 19 with both ends stale.
+     - high
+     - Open. Proposed: keep the stand-back for each round, and let an
+       obligation to decode again override it, set when a flip of a listed
+       round reaches the lower end and held until that end's next commit.
+       Trial variants of the model cut the 31 wrong bits to 20, and to 16
+       when a stand-back also outlasts messages of other rounds (R15), with
+       the invariant intact. The change needs the rule in the model measured
+       again at the workload's error rates, the tile's RTL, the bench runs
+       with a directed case from seed 10022, and a new run of the tile's
+       layout. The design specification notes the fault under Open faults.
+     - Reference model at E = 40, seeds 10000 to 10599 (31 wrong bits in 27
+       frames, reproduced for this entry), and at E = 100, 300 frames.
+   * - R15
+     - A message of another round lifts a stand-back, and the two ends cross
+       again. Seed 10070, E = 40: components 73 (tile 4) and 205 (tile 12),
+       round 0x84. Both commit in cycle 32 and 205 stands back in cycle 36. A
+       resolution of 205's erasure 0xa4 from 105 clears the stale bit in
+       cycle 37. Both cross again in cycle 76, and with 0x84 toggled out of
+       both lists neither stands back. They cross a third time in cycle 114,
+       205 stands back, 73 has no pass left, and the bit stays wrong. Seed
+       10005 repeats it: 186 stands back on 0xdf in cycle 60, and a flip from
+       212 clears it in cycle 61. 9 of R14's 31 wrong bits are of this kind.
+     - medium
+     - Open, with R14. Proposed: a stand-back lapses only on the partner's
+       next flip of that round, on the component's own commit, or on an
+       obligation to decode again. Needs the same model, RTL, bench and
+       layout work as R14.
+     - Reference model, seeds 10070 and 10005 at E = 40.
+   * - R16
+     - The flush drops messages whose syndromes the failed count still
+       reads. Without contention a commit in cycle k reaches the other end at
+       the end of k + 4, so commits in window cycles 246 to 249 never do.
+       Seed 2, E = 400: 110 (tile 6) and 190 (tile 11) both commit the flip
+       of 0xd0 in cycle 241. 110's message is third in its queue and is in the
+       centre register when the exchange is emptied, so 190 is counted clean
+       while its output row is not a codeword (76 counted, 77 rows). Seed 11,
+       E = 400: 138 (tile 8) issues in cycle 228, the last allowed, and
+       commits the flip of 0x3c in cycle 249. The message is dropped, and
+       182 is counted dirty while its row is a codeword. Seed 4 undercounts
+       too. In 40 frames at E = 200 no message was dropped.
+     - low
+     - FAILED_COMPONENTS is defined as the decode bank's syndromes at the
+       window's end, so flips still in the exchange are not included and
+       the count can differ from the output either way. Stated in the design
+       specification (Failed components, Correction exchange) and in the
+       interface (Registers). The output is unaffected. Applying the centre
+       and input registers for ten more cycles would narrow the gap, not
+       close it under contention, and would change the RTL.
+     - Bench run ``burst``, frame 2: 160 messages dropped, 115 components
+       counted against 118 output rows that are not codewords, and the
+       counter checked against the model's count. The model's invariant
+       check adds the dropped flips back before it compares.
+   * - R17
+     - The consistency text said that the lower end's second flip clears the
+       higher end's stale bit, while the rule for incoming messages, the
+       model and the RTL set it again, because the higher end still lists the
+       round (seed 10022, cycle 80). An RTL written from the text differs
+       from the model in 3 of 300 frames at E = 40: seeds 10037, 10074 and
+       10183 end with no wrong bit against 1, 2 and 1 in the model.
+     - medium
+     - The consistency text now states the implemented rule: the second
+       flip sets the stale bit again, and the higher end stays stale until a
+       later message or commit clears it. Clearing it instead belongs to the
+       open change of R14.
+     - Bench run ``conflicts``, frame 5 (seed 10037, E = 40, added for this
+       entry): 194 stands back again on 93's second flip of 0x9f in cycle 84
+       and stays dirty. The text's former reading changes this frame's
+       output in the model, and no earlier case tells the two apart.
+   * - R18
+     - A commit in window cycle 249 pushes its messages at the edge at which
+       the exchange is emptied, and such commits occur (seeds 4, 6, 7 and 11
+       at E = 400). If the push won, the second message of a two-message
+       commit would be applied at the end of T + 260, window cycle 0 of a
+       back-to-back next frame. The output, grant and centre registers face
+       the same question at that edge.
+     - medium
+     - The design specification states that the emptying has priority over
+       every write to the exchange registers at that edge, and that a
+       message already in an input register is still applied. The model
+       empties after all updates of the cycle, and in the RTL the queue's
+       and the centre's clear override their loads and the input register
+       takes nothing in the last window cycle.
+     - Bench run ``burst``, frame 2, back to back with frame 3: component 9
+       (tile 0) commits four messages in window cycle 249, all dropped, and
+       frame 3 is bit-exact against the model. The exchange latency check
+       asserts that the centre's clear falls in every tile's last window
+       cycle.
+   * - R19
+     - The specification left open which state the tile's reset clears. A
+       last word in the top's input register three cycles before the top's
+       first reset cycle R reaches the tile in R, which loads its decode bank
+       at the end of R + 1, a cycle before its own reset. Were the window
+       counter not reset, ``failed_valid`` would pulse about 250 cycles later
+       and add a lost frame to FAILED_COMPONENTS after the counter was
+       cleared.
+     - low
+     - The design specification (Resets) lists the state that the tile's
+       reset clears, including the window counter, the sequencer, the valid
+       bits of the pipeline and ``failed_valid``, and the state that the next
+       frame writes before reading, as the tile's RTL implements it. No RTL
+       change.
+     - The text and the RTL. The model has no reset, and the bench run
+       ``core_reset`` (seed 5) resets during input, decode and output at
+       random cycles, not at this one.

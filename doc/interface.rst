@@ -78,9 +78,18 @@ offset  name               access reset        contents
                                                TLAST
 0x018   CORRECTED_BITS     RO     0            output bits that differ from the input's
                                                hard decision
-0x01C   FAILED_COMPONENTS  RO     0            components still dirty at the end of their
-                                               frame's decode window
+0x01C   FAILED_COMPONENTS  RO     0            components whose decode syndrome is nonzero
+                                               when their frame's decode window ends
 ======= ================== ====== ============ ===========================================
+
+FAILED_COMPONENTS adds, for each good frame, the components whose S1, S3 or
+parity in the decoder is nonzero after the last cycle of the decode window
+(design specification, section Failed components). A flip committed in the
+last few cycles of the window whose message is still in the exchange when the
+exchange is emptied never reaches the syndrome of the bit's other component.
+So at heavy load the count can differ, in either direction, from the number of
+rows of the corrected frame that are not codewords. The corrected output does
+not depend on it.
 
 Counters are 32 bits wide, wrap, and return to 0 on a core reset. A write to a
 read-only register, an access to any other offset, and an access whose

@@ -303,11 +303,26 @@ so the bit is left as it was and both syndromes return to their values before
 the two commits. No rule withdraws an entry, because a withdrawal made at one
 end and not the other breaks the invariant. Instead the higher-numbered end,
 which finds the round of the incoming flip in its own list, becomes stale, and
-only the lower-numbered end decodes again. Its flip corrects the bit, and its
-message clears the higher end's stale bit. Without this, two lightly loaded
-tiles take the same number of cycles for every pass, so the same two ends
-cross again in every pass and the bit is never corrected. The same rule gives
-the lower-numbered end the last word when the two ends of a bit disagree.
+only the lower-numbered end decodes again. Its flip corrects the bit. The
+higher end still lists the round, so the message of that flip sets its stale
+bit again, and the higher end stays stale until a later message or commit
+clears the bit. Without this, two lightly loaded tiles take the same number of
+cycles for every pass, so the same two ends cross again in every pass and the
+bit is never corrected. The same rule gives the lower-numbered end the last
+word when the two ends of a bit disagree.
+
+Open faults
+~~~~~~~~~~~
+
+The stand-back rule leaves bits uncorrected at the workload's error rate. In
+the reference model, 600 random frames with 40 errors and 30 further flags at
+pass limit 4 (seeds 10000 to 10599) end with 31 wrong bits in 27 frames (4.5%).
+A component that is the lower end of one crossed bit and the higher end of
+another can be left standing back together with its partner, and a message for
+another round lifts a stand-back early, so that the two ends cross again. Both
+faults, the proposed change and what the change needs are recorded as R14 and
+R15 in *Design review*, section "Crossing and commit deadline rules". The rule
+above is the one that the model and the RTL implement.
 
 Exchange port
 ~~~~~~~~~~~~~
@@ -340,7 +355,12 @@ Failed components
 ~~~~~~~~~~~~~~~~~
 
 In window cycle ``WINDOW`` + 1 the tile outputs for one cycle the number of its
-components that are dirty at the start of window cycle ``WINDOW``.
+components that are dirty at the start of window cycle ``WINDOW``. Dirty is
+judged on the decode bank's S1, S3 and P after every commit and every message
+applied up to the end of window cycle ``WINDOW`` - 1. Flips that are still in
+the exchange when it is emptied never reach the other end's syndrome, so under
+heavy load the count can differ, in either direction, from the number of output
+rows that are not codewords. The output does not depend on the count.
 
 Tile ports
 ~~~~~~~~~~
@@ -406,11 +426,18 @@ in c + 1, input register in c + 2, applied at the end of c + 2. A destination
 accepts one message a cycle.
 
 At the end of window cycle ``WINDOW`` - 1 every queue, output, grant, centre and
-input register is emptied and every pointer returns to 0. By then every result
-has committed (the last issue comes ``DECODE_LATENCY`` cycles before), so the
-flip lists are final, and a message that is dropped could change only the
-syndrome of a component that will not be decoded again in that frame. It
-cannot reach the next frame, whose window starts at least five cycles later.
+input register is emptied and every pointer returns to 0. The emptying has
+priority over every other write to these registers at that edge. The messages
+of a commit in window cycle ``WINDOW`` - 1 are not kept, no output register
+takes a message, no grant is set and no message enters a centre or input
+register. A message that is in a tile's input register in window cycle
+``WINDOW`` - 1 is still applied, and the commit's own updates of the syndrome,
+the erasure slots and the flip list are made. By then every result has
+committed (the last issue comes ``DECODE_LATENCY`` cycles before), so the flip
+lists are final, and a message that is dropped could change only the syndrome
+of a component that will not be decoded again in that frame, and with it the
+failed count. It cannot reach the next frame, whose window starts at least
+five cycles later.
 
 Egress
 ------
@@ -530,6 +557,31 @@ cycles before the tiles follow, so a message in a tile's output register then
 stays there until the tile's own reset empties its queue. After the reset
 every output register is empty until the tile runs again, so no grant is set
 before then.
+
+The tile's reset clears its control state:
+
+* the window counter and its active bit, the load pulse, ``failed_valid`` and
+  ``failed_count``;
+* the valid bits of the word, flip request and exchange input registers, and
+  ``flip_bits``;
+* the sequencer's pointer, pass count, issue interval counter, busy bits and
+  count of results in flight;
+* the valid bits of the decode pipeline's stages and of the commit stages;
+* the queue's pointers and count and the output register's valid bit;
+* the erasure slot counts of the receive bank and the slot valid and stale
+  bits of the decode bank.
+
+The syndromes and erasure slot rounds of both banks, both flip-list banks, the
+trackers, the sampled pass limit and the data fields of the boundary and
+pipeline registers are not reset. Each is written before it is read again. The
+first word of a frame restarts the receive bank, the next load sets the decode
+bank, empties its flip lists and samples the pass limit, the egress bank is
+taken from the decode bank at the end of the next window, a tracker is set at
+its issue, and a data field is written with its valid bit. A last word that is
+in a tile's input register in the cycle in which the top enters reset loads the
+decode bank at the end of the cycle before the tile enters reset. The tile's
+reset then stops that window in its first cycle, drops any issue made in it,
+and no failed count follows for that frame.
 
 Modes
 ~~~~~

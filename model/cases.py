@@ -430,8 +430,39 @@ def conflicts_case():
                 break
         else:
             raise RuntimeError(f"conflict variant {variant} fired no directed rule set")
-    frames.append(commit_cycle_frame(4))
+    frames += [commit_cycle_frame(4), retry_stand_back_frame()]
     return frames
+
+
+# The lower end's second flip of a crossed round sets the higher end's stale bit again, because
+# the higher end still lists the round. Here the higher end is still dirty and is never decoded
+# again, which a rule that cleared the stale bit on that flip would change.
+def retry_stand_back_frame():
+    for seed in range(10037, 10100):
+        item = random_frame(seed)
+        item.run()
+        window = item.result.window
+        state = window.state
+        flipped = set()
+        standing = {}
+        for message in sorted(window.messages, key=lambda message: (message.arrival, message.serial)):
+            if message.arrival < 0:
+                continue
+            bit = (message.source, message.target, message.round)
+            retry = message.flip and bit in flipped
+            if message.flip:
+                flipped.add(bit)
+            if retry and message.source < message.target and message.round in state.flips[message.target]:
+                standing[message.target] = message
+            else:
+                standing.pop(message.target, None)
+        for target, message in sorted(standing.items()):
+            if state.stale[target] and state.dirty(target):
+                item.notes.append(f"component {target} stands back again on the second flip of round "
+                                  f"{message.round} from {message.source} in cycle {message.arrival}, "
+                                  f"and stays dirty")
+                return item
+    raise RuntimeError("no higher end stood back again on the lower end's second flip")
 
 
 # At pass limit 1 no later pass repairs a flip that a component fails to drop, when the partner's
