@@ -10,6 +10,7 @@ all: cases flow
 -include flow/picture/picture.mk
 -include flow/backend.mk
 -include flow/check/flat.mk
+-include flow/handoff.mk
 -include tests/scan/scan.mk
 -include tests/xprop/xprop.mk
 -include tests/exchange/exchange.mk
