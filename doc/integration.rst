@@ -1,41 +1,49 @@
 Integration notes
 =================
 
-baddeck-fec is delivered as one hard macro, ``baddeck_fec``, with its GDS, an
-abstract LEF, Liberty timing views at the slow and fast corners, the final
-netlist, SPEF and SDC. It contains sixteen copies of the hardened tile
-``fec_tile``, whose own views are delivered too, and three fakeram7_256x256
-SRAMs. ``make top-final-views`` writes the top's abstract LEF and its
-Liberty views at SS, TT and FF into ``build/flow/baddeck_fec/final/``. Their
-clock-to-output arcs include the macro's clock insertion, about 570 ps at SS.
-This section lists what the surrounding chip must provide.
+baddeck-fec is delivered as one hard macro, ``baddeck_fec``, of 556.308 x
+463.590 um on ASAP7. It contains sixteen copies of the hardened tile
+``fec_tile`` and three fakeram7_256x256 SRAMs, which have no layout in the
+kit and only a typical Liberty view. The figures below come from run r08 of
+the top, built on run r07 of the tile. The top is not signed off yet (see
+Open items).
 
-Clocks
-------
+Views
+-----
 
-``clk`` must be a 1.0 GHz clock with at most 30 ps of setup uncertainty and
-10 ps of hold uncertainty at the macro pin. ``pclk`` is the APB clock, 100 MHz
-and asynchronous to clk. In scan shift both clocks run at 100 MHz.
+``make handoff`` collects the views of each level into
+``build/handoff/<level>/`` and fails when a file is missing, empty or does not
+describe its level. The chip integrates ``baddeck_fec``. The tile's folder
+serves checks that reach into the tiles, such as flat timing.
 
-Resets
-------
+================================ ===============================================
+file                             contents
+================================ ===============================================
+``<level>.gds``                  layout, the SRAMs as empty cells
+``<level>.lef``                  abstract, every occupied layer obstructed
+``<level>.v``                    final netlist with scan, tiles and SRAMs as
+                                 instances
+``<level>.spef``                 extracted wires of the level
+``<level>_func.sdc``,            the constraints of each mode as OpenSTA
+``<level>_shift.sdc``            resolves them on the final layout
+``<level>_slow.lib``,            timing model at SS, TT and FF, without port
+``_typical.lib``, ``_fast.lib``  drivers
+================================ ===============================================
 
-``rst_n`` and ``presetn`` may be asserted asynchronously. Each is synchronized
-inside the macro. rst_n must stay low for at least 8 clk cycles and presetn for
-at least 2 pclk cycles. After rst_n the ingress drops words up to and
-including the first word with TLAST, so the DSP should send one word with
-TLAST, or simply the next frame whose TLAST realigns the ingress, after every
-core reset.
+========= ====== ======= =============
+view      corner supply  temperature
+========= ====== ======= =============
+slow      SS     0.63 V  100 C
+typical   TT     0.70 V  25 C
+fast      FF     0.77 V  0 C
+========= ====== ======= =============
 
-Streams
--------
-
-Neither stream has TREADY. The DSP drives ``s_axis_*`` with an output delay of
-at most 400 ps at 1.0 GHz, and the PCS takes ``m_axis_*`` with at most 450 ps
-of input delay, from the macro's mean clock arrival. Both streams have their
-pins on the north edge in lane order, with s_axis_tdata[k], s_axis_tuser[k]
-and m_axis_tdata[k] adjacent and lane 0 at the west end, so that the lane
-datapaths of the DSP and the PCS can sit directly above the macro.
+Each SDC is written by ``write_sdc`` in an OpenROAD session of its own, with
+the final database, both sign-off corners and the SPEF loaded, so that every
+port delay names the register whose clock arrival it counts from
+(``-reference_pin``). Times are in ps and loads in fF. Each Liberty corner
+is written in a session of its own. Arcs through an SRAM rest on its typical
+view, derated by 10% at SS and FF, and are estimates.
 
 Pins
 ----
@@ -63,9 +71,208 @@ south 105   pclk, presetn, psel, penable, pwrite, paddr, pwdata, prdata, pready
 Buses run from bit 0 upwards. The tile's file gives its 68 north, 33 east and
 25 south pins in the same way, on M5, M4 and M5.
 
+Clocks
+------
+
+============ ============ ========== ========================================
+clock        func         shift      relation
+============ ============ ========== ========================================
+``clk``      1000 ps      10 ns      core clock
+``pclk``     10 ns        10 ns      APB clock, asynchronous to clk
+============ ============ ========== ========================================
+
+Inside the macro 30 ps of setup and 10 ps of hold uncertainty are assumed on
+both clocks, so the chip's jitter and its skew against the DSP and the PCS
+must fit in them. The port budgets below count from the mean clock arrival
+at the top's registers, which the chip must balance against the registers of
+the DSP and the PCS. The mean comes from sign-off (run r08) with the SDC's
+BUFx2_ASAP7_75t_R driving the clock pin. The Liberty views give the range
+from the pin to the earliest and the latest sink in their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+====== ====== ============== ===================
+clock  corner mean (r08)     Liberty min to max
+====== ====== ============== ===================
+clk    SS     572.5 ps       236.1 to 722.0 ps
+clk    TT     442.2 ps       191.3 to 558.2 ps
+clk    FF     368.2 ps       166.9 to 466.7 ps
+pclk   SS     165.8 ps       104.9 to 133.8 ps
+pclk   TT     120.5 ps       83.2 to 105.3 ps
+pclk   FF     95.7 ps        70.2 to 89.0 ps
+====== ====== ============== ===================
+
+Port budgets
+------------
+
+Every input is driven by BUFx2_ASAP7_75t_R, every output drives 10 fF and
+``m_axis_*`` 5 fF. Every minimum delay is 0.
+
+======================================= ======= ============= =============
+ports                                   clock   input max     output max
+======================================= ======= ============= =============
+``s_axis_*``                            clk     400 ps
+``m_axis_*``                            clk                   450 ps
+``psel penable pwrite paddr pwdata``    pclk    5000 ps
+``prdata pready pslverr``               pclk                  5000 ps
+``scan_in[7:0]``, ``scan_out[7:0]``     clk     50% of period 50% of period
+``scan_in[8]``, ``scan_out[8]``         pclk    50% of period 50% of period
+``scan_en``, ``test_mode``              clk     50% of period
+======================================= ======= ============= =============
+
+In shift the stream ports also have half the clk period. ``rst_n`` and
+``presetn`` have no input delay: their paths are bounded by 1000 ps and have
+no hold check.
+
+Streams
+-------
+
+Neither stream has TREADY, so the PCS must take every word of ``m_axis_*``.
+The DSP may leave idle cycles anywhere on ``s_axis_*``. A frame is 255 words
+with TLAST on the last, and the first corrected word leaves 261 cycles after
+the last input word, the same for every frame (baddeck-fec interface, section
+Streams).
+
+Resets
+------
+
+Both resets may be asserted asynchronously. Each is released through a
+two-flop synchronizer inside the macro.
+
+=========== ========== ======================================================
+reset       minimum    effect
+=========== ========== ======================================================
+``rst_n``   8 clk      core: frames in flight are lost, CONTROL and the
+                       counters return to their reset values
+``presetn`` 2 pclk     APB slave idle, PREADY low
+=========== ========== ======================================================
+
+After rst_n the ingress drops words up to and including the first word with
+TLAST, so the DSP should send one word with TLAST, or simply the next frame,
+after every core reset.
+
+Power
+-----
+
+The supply pins are VDD and VSS on M9, straps of 1.6 um every 10 um for each
+net across the full height. Bumps are 50 um apart for each rail, with VSS
+offset by 25 um in x and y from VDD and 16 um pads. The drop analysis feeds
+each rail at the bumps over the macro. The static IR limit of 3% per rail is
+shared 0.5% to the tile and 2.5% to the top, so none of it is left for the
+chip's grid. The macro must be fed from bumps at that pitch directly over
+its M9 straps. On the current layouts the two drops add up to 1.90%.
+
+Power comes from the workload of the testbench on the final netlists at TT.
+The tile's activity is that of tile 0 in the same workload, and each tile
+counts with it. The SRAMs count with their Liberty power and the 6 mW each
+that sign-off adds. Figures that rest on the SRAMs are estimates.
+``make power-split`` gives the split from the sign-off reports.
+
+============================================== =========== ==========
+part                                           power       run
+============================================== =========== ==========
+fec_tile clock tree (buffers and clock gates)  2.60 mW     r07
+fec_tile registers                             2.96 mW     r07
+fec_tile logic                                 1.99 mW     r07
+fec_tile total                                 7.55 mW     r07
+16 tiles                                       120.72 mW   r07
+3 SRAMs, Liberty (estimate)                    8.67 mW     r08
+3 SRAMs, 6 mW each (estimate)                  18.00 mW    r08
+top clock tree (buffers and clock gates)       5.22 mW     r08
+top ingress                                    6.96 mW     r08
+top egress                                     2.17 mW     r08
+top exchange centre                            0.71 mW     r08
+top control, APB and frame buffer wrappers     0.84 mW     r08
+top repair, hold and port buffers              3.07 mW     r08
+baddeck_fec total (estimate)                   166.37 mW   r08
+============================================== =========== ==========
+
+============ =========== =========== ======
+level        IR limit    measured    run
+============ =========== =========== ======
+fec_tile     0.5%        0.12%       r07
+baddeck_fec  2.5%        1.78%       r08
+============ =========== =========== ======
+
+Both drops are estimates, since the SRAMs' power is.
+
 Test
 ----
 
-``test_mode`` and ``scan_en`` must be 0 in operation. In test mode the reset
-synchronizers are bypassed. The nine scan chains are 0 to 7 on clk and 8 on
-pclk; each clk chain runs through the four chains of two tiles.
+``test_mode`` and ``scan_en`` must be 0 in operation. In scan shift both are
+1 and both clocks run at 100 MHz. In test mode the reset synchronizers are
+bypassed, so rst_n and presetn reach the logic directly, and every clock gate
+is open while scan_en is 1. Chains 0 to 7 each run through part of the top's
+clk flops and then the four chains of tiles 2j and 2j + 1. The lengths come
+from the scan shift simulation of run r08.
+
+====== ====== ======== ============== ===========
+chain  clock  flops    of the top's   inverting
+====== ====== ======== ============== ===========
+0      clk    10,034   388            no
+1 to 7 clk    10,033   387            yes
+8      pclk   83       83             yes
+====== ====== ======== ============== ===========
+
+Liberty against flat timing
+---------------------------
+
+The top's Liberty arcs at the stream and APB ports were compared with flat
+timing of the same ports (``make port-arcs``). The flat session reads the
+merged netlist and SPEF of runs r08 and r07 and times each port as
+write_timing_model does: every port delay 0 from the edge at the clock pin,
+the SDC's derates and loads, no driver and no uncertainty. Setup and hold are
+the worst constraint at an input, and an output gives the view's one
+clock-to-output arc against the latest (max) and earliest (min) flat
+clock-to-output, at 5 fF on ``m_axis_*`` and 10 fF elsewhere.
+
+======================== ========= ========= ========= ========= =========
+ports                    check     SS view   SS flat   FF view   FF flat
+======================== ========= ========= ========= ========= =========
+``s_axis_tdata``         setup     -100.4    -46.8     -171.8    -140.9
+``s_axis_tdata``         hold      454.3     488.0     294.3     316.8
+``s_axis_tuser``         setup     -90.2     -35.0     -168.7    -137.2
+``s_axis_tuser``         hold      451.8     483.2     291.1     310.9
+``s_axis_tvalid, tlast`` setup     -260.8    -219.3    -154.5    -127.4
+``s_axis_tvalid, tlast`` hold      416.0     447.2     255.7     275.8
+``m_axis_tdata``         latest    870.9     899.8     539.9     560.1
+``m_axis_tdata``         earliest  662.7     595.7     402.2     365.6
+``m_axis_tvalid, tlast`` latest    961.3     994.8     600.4     623.5
+``m_axis_tvalid, tlast`` earliest  827.5     757.1     503.0     455.0
+APB inputs               setup     285.4     309.9     158.1     173.1
+APB inputs               hold      38.2      48.5      43.8      50.3
+APB outputs              latest    398.2     392.1     239.4     238.6
+APB outputs              earliest  263.9     212.7     149.3     126.2
+======================== ========= ========= ========= ========= =========
+
+Figures are in ps from the clock edge at the ``clk`` or ``pclk`` pin, the
+worst over the ports of each row. At every input the view is optimistic in
+both setup and hold, by 10 to 55 ps at SS and 6 to 32 ps at FF, port by port.
+write_timing_model leaves out the SDC's 5% derates: timed without them
+(``DERATES=0``), the top's own netlist and SPEF of run r08 give exactly the
+view's input constraints. The view's one clock-to-output arc is within 34 ps
+of the latest flat clock-to-output, but 23 to 92 ps later than the earliest.
+The chip must therefore add these differences as margin at the macro's
+ports, and must not take the hold side of ``m_axis_*`` or of the APB outputs
+from the view's arc alone.
+
+Open items
+----------
+
+The tile signs off (run r07). The top's whole sign-off run (run r08) fails on
+the following, each listed in ``signoff/pending`` with its next step, so the
+views above come from a layout that is not signed off:
+
+============================== ============================================
+item                           figure (run r08)
+============================== ============================================
+setup, func, SS                -15.8 ps, 2 endpoints (exchange request)
+hold, func and shift, FF       -21.8 ps, 29 endpoints (tiles into egress)
+hold, func and shift, TT       -1.4 ps, 1 endpoint
+port register skew, clk        67.0 ps at SS against 50 ps
+clock slew at TT               145.4 ps against 60 ps at 4 pins
+data slew                      29 pins over 320 ps at SS, worst 419.6 ps
+DRC in the top's grid          M6.W.2 (2,160 markers), V7.M7.EN.1 (357)
+flat timing                    setup -20.9 ps at SS, hold -26.0 ps at FF,
+                               clk skew 177.9 ps against 100 ps
+record                         no sign-off record row for the top yet
+============================== ============================================
