@@ -200,3 +200,78 @@ of the SPEF reader, and on any driver with a load that the SPEF leaves
 unannotated, so that a wire lost in the merge cannot pass unseen.
 ``flat-spef-bad`` points one coupling capacitor of a copy of the merged SPEF
 at a missing net.
+
+Mutation testing
+----------------
+
+The sign-off command draws its mutants from the RTL of each level. For the
+tile they are placed in ``tile[0]`` of the top testbench, which runs the same
+twelve runs and cases at both levels. The table lists the survivors of the
+sign-off runs ``fec_tile.r07c`` and ``baddeck_fec.r08`` and what answers each
+now. Equivalent means that no legal input changes any port. The command's own
+proof left these undecided because it stops after about a minute.
+
+===== ====== =================================== ================================================
+level mutant change                              outcome
+===== ====== =================================== ================================================
+tile  4      Chien search ``searching`` stuck    Equivalent. The result takes the roots in the
+             at 1                                first cycle that holds the last step, and each
+                                                 search starts with a load that clears the step
+                                                 and restarts the list, so steps that run on after
+                                                 a search never reach a result.
+tile  12     ``erasure_live[2]`` becomes         Equivalent. With one or two erasures, slot 2 is 0
+             ``erasure_count > 0``               after packing, and its Forney value is Omega's
+                                                 x^3 coefficient. A result that passes the degree
+                                                 and root checks has a locator of degree L, which
+                                                 cancels the coefficients x^L to x^3 of Lambda S
+                                                 for L <= 3. L = 4 fails the capacity check.
+tile  90     ``room_full`` stuck at 0            Equivalent. A full tracker counts only for an
+                                                 untracked flip in the commit cycle. A commit needs
+                                                 all four tracked rounds among the result's flips,
+                                                 so that flip would be a fifth action.
+tile  98     room tracker, entry 1 placement     Survives, see below.
+             condition inverted
+tile  109    tracker of job 1, match of entry 1  Survives, see below.
+             stuck at 0
+tile  110    room tracker, ``!held`` of entry 2  Survives, see below.
+             inverted
+top   11     flip bits, pending toggle 0 ignored Caught by burst frame 2. Tile 0 commits the flip
+             (tile 0)                            of round 1 in window cycle 249, and egress reads
+                                                 word 0 while that write is pending.
+top   30     ``listed_q[2]`` stuck at 0          Equivalent. A result with a third action has at
+             (tile 14)                           least two erasures (2e + f <= 4), so its
+                                                 component has not committed in this window, its
+                                                 flip list is empty and ``listed_q[2]`` is 0.
+top   91     ``keep_base[2]`` forced in the room Equivalent. The lookup with action 2 toggled
+             lookup (tile 12)                    happens only with an empty flip list, as for 30,
+                                                 and every room entry is then 1.
+top   101    ``hit`` stuck at 0 (tile 4)         Caught by conflicts frame 4. At pass limit 1 a
+                                                 component takes its partner's flip in its own
+                                                 commit cycle, and no later pass repairs the bit
+                                                 that the mutant flips twice.
+top   105    ``tile_index_q[1]`` of tile 6 stuck Equivalent. Bit 1 of index 6 is 1, so the
+             at 1                                register holds 1 from the first clock edge, which
+                                                 falls in reset.
+top   106    length hold enabled in every cycle  Equivalent. The hold register is read only in the
+             (tile 2)                            cycle after ``done``, which always comes four
+                                                 cycles after the start, and it holds the same
+                                                 value then.
+top   109    queue entry 15 index write, slot 0  Caught by burst frame 3. The leading flip of a
+             inverted (tile 10)                  commit in entry 15 leaves with the previous
+                                                 result's index.
+===== ====== =================================== ================================================
+
+Tile mutants 98, 109 and 110 change the tracker only when a component in
+flight takes a second flip message of a round that it already tracks. The
+other end must then commit the same flip twice, at least 22 cycles apart,
+while its first message still waits in its tile's queue. Its second commit
+needs the round back in its syndrome, from a crossing flip of this component
+or from four corrections by its other partners. No case builds this yet, and
+none of about 1,000 generated workload, burst and heavy-erasure frames run
+through the reference model produced it. These mutants are not equivalent and
+stay open.
+
+With these cases the run ``mutants_tests.top`` catches 29 of 30 mutants
+over all modules and 17 of 20 in control logic (28 and 15 before), leaving
+30, 91, 105 and 106. The run ``mutants_tests.tile`` catches 28 of 30 and 16
+of 20, as before, leaving the six tile mutants above.
