@@ -206,10 +206,19 @@ Mutation testing
 
 The sign-off command draws its mutants from the RTL of each level. For the
 tile they are placed in ``tile[0]`` of the top testbench, which runs the same
-twelve runs and cases at both levels. The table lists the survivors of the
-sign-off runs ``fec_tile.r07c`` and ``baddeck_fec.r08`` and what answers each
-now. Equivalent means that no legal input changes any port. The command's own
-proof left these undecided because it stops after about a minute.
+twelve runs and cases at both levels. The tile configuration adds the tile
+testbench ``tb/fec_tile_tb.sv`` as an extra bench. It drives the ports of one
+tile from the case ``tests/cases/tile_tracker``, which ``model/cases.py``
+writes from the reference model's decode window of that tile with the exchange
+centre replaced by a script of incoming messages, and it compares the exchange
+output, the flip bits and the failed count with the model in every cycle. The
+command counts an extra bench in the mutant and coverage checks of CI, but not
+at a release.
+
+The table lists the survivors of the sign-off runs ``fec_tile.r07c`` and
+``baddeck_fec.r08`` and what answers each now. Equivalent means that no legal
+input changes any port. The command's own proof left these undecided because
+it stops after about a minute.
 
 ===== ====== =================================== ================================================
 level mutant change                              outcome
@@ -229,11 +238,17 @@ tile  90     ``room_full`` stuck at 0            Equivalent. A full tracker coun
                                                  untracked flip in the commit cycle. A commit needs
                                                  all four tracked rounds among the result's flips,
                                                  so that flip would be a fifth action.
-tile  98     room tracker, entry 1 placement     Survives, see below.
-             condition inverted
-tile  109    tracker of job 1, match of entry 1  Survives, see below.
-             stuck at 0
-tile  110    room tracker, ``!held`` of entry 2  Survives, see below.
+tile  98     room tracker, entry 1 placement     Caught by the tile testbench, frame 0. A
+             condition inverted                  round flipped twice in flight, the second time
+                                                 one cycle before the commit, must leave the
+                                                 tracker empty. The mutant tracks the round again,
+                                                 so the result drops its flip of that round or is
+                                                 discarded as untracked.
+tile  109    tracker of job 1, match of entry 1  Caught by the tile testbench, frame 0. Flips of
+             stuck at 0                          the result's rounds a, b and b leave only a
+                                                 tracked, and the result must commit b. The
+                                                 mutant adds b a second time and drops both.
+tile  110    room tracker, ``!held`` of entry 2  Caught by the tile testbench, frame 0, as 98.
              inverted
 top   11     flip bits, pending toggle 0 ignored Caught by burst frame 2. Tile 0 commits the flip
              (tile 0)                            of round 1 in window cycle 249, and egress reads
@@ -262,16 +277,38 @@ top   109    queue entry 15 index write, slot 0  Caught by burst frame 3. The le
 ===== ====== =================================== ================================================
 
 Tile mutants 98, 109 and 110 change the tracker only when a component in
-flight takes a second flip message of a round that it already tracks. The
-other end must then commit the same flip twice, at least 22 cycles apart,
-while its first message still waits in its tile's queue. Its second commit
-needs the round back in its syndrome, from a crossing flip of this component
-or from four corrections by its other partners. No case builds this yet, and
-none of about 1,000 generated workload, burst and heavy-erasure frames run
-through the reference model produced it. These mutants are not equivalent and
-stay open.
+flight takes a second flip message of a round that it already tracks. Through
+the top, the other end must then commit the same flip twice, at least 22
+cycles apart, while its first message still waits in its tile's queue. Its
+second commit needs the round back in its syndrome, from a crossing flip of
+this component or from four corrections by its other partners. No case of the
+top builds this, and none of about 1,000 generated workload, burst and
+heavy-erasure frames run through the reference model produced it.
 
-With these cases the run ``mutants_tests.top`` catches 29 of 30 mutants
-over all modules and 17 of 20 in control logic (28 and 15 before), leaving
-30, 91, 105 and 106. The run ``mutants_tests.tile`` catches 28 of 30 and 16
-of 20, as before, leaving the six tile mutants above.
+The tile testbench sends the repeated flips itself, to tile 6 at pass limit 1.
+In frame 0 every component has two errors, and the sixteen issues take four
+message patterns in turn, each on issues of both parities and so in both job
+slots:
+
+* a round of the result, flipped two cycles after the issue and again one cycle
+  before the commit;
+* the same with a round outside the result;
+* the result's first round, then its second round twice, early in the flight;
+* the result's second round, flipped three cycles after the issue and again in
+  the cycle that the tracker is copied for the result.
+
+In frame 1 the results have three and four flips, from flagged errors, and the
+rounds in the third and fourth tracker entries are flipped twice. The model
+commits all 32 results. Before the sign-off run, copies of ``commit_control``
+with each mutant of this kind were simulated on the case: either placement
+condition inverted in each entry of the copied tracker, and the match lost in
+each entry of the tracker of either job. All sixteen fail it.
+
+The run ``mutants_tests2.tile`` catches 28 of 30 mutants over all modules and
+19 of 20 in control logic (16 of 20 by the top testbench alone, which is what
+counts at a release), leaving tile mutants 4, 12 and 90, which are equivalent.
+The run ``mutants_tests2.top`` (lock, design and bench) passes all twelve
+runs of the top. The top's mutants were not run again, because nothing that
+the top testbench runs changed. With the top's cases the run
+``mutants_tests.top`` catches 29 of 30 over all modules and 17 of 20 in
+control logic, leaving 30, 91, 105 and 106.

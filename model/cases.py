@@ -1,5 +1,6 @@
-"""Write the testbench cases with `python3 model/cases.py --out tests/cases`. Each case folder holds
-input.hex, expected.hex and frames.hex, generated from fixed seeds with the parameters of rtl/fec_pkg.sv."""
+"""Write the testbench cases with `python3 model/cases.py --out tests/cases`. Each case folder of the top
+holds input.hex, expected.hex and frames.hex, and each tile case stimulus.hex, expected.hex and length.hex,
+generated from fixed seeds with the parameters of rtl/fec_pkg.sv."""
 
 import argparse
 import os
@@ -16,6 +17,7 @@ import fec
 import frame
 import gf
 from params import P, local_module
+from window import Message, State, Window
 
 component_code = local_module("code")
 
@@ -730,6 +732,285 @@ def directed_case():
     return frames
 
 
+# one tile alone, its exchange input driven by a script
+
+TILE_RESET_CYCLES = 10
+TILE_MAX_CYCLES = 4096
+
+
+# The choice moves on by one more after every round of patterns, so that each pattern falls on
+# issues of both parities.
+def pattern_of(patterns, count):
+    return patterns[(count + count // len(patterns)) % len(patterns)]
+
+
+class ScriptedTile(Window):
+    """Decode window of one tile. Each issue gets the next message pattern, a list of
+    (offset from the issue, flip of the result or None for a round outside it)."""
+
+    def __init__(self, state, pass_limit, number, patterns, rng):
+        super().__init__(state, pass_limit)
+        self.number = number
+        self.tile = self.tiles[number]
+        self.patterns = patterns
+        self.rng = rng
+        self.script = {}
+        self.outputs = []
+        self.planned = []
+
+    def run(self):
+        for cycle in range(WINDOW):
+            self.step(cycle)
+        return self
+
+    def plan(self, flight):
+        pattern = pattern_of(self.patterns, len(self.planned))
+        flips = flight.result.flips
+        outside = [value for value in range(1, gf.SIZE) if value not in flips]
+        extra = outside[int(self.rng.integers(len(outside)))]
+        for offset, choice in pattern:
+            cycle = flight.issue + offset
+            if cycle in self.script or cycle > WINDOW - 1:
+                raise RuntimeError(f"no free cycle for the message of offset {offset} after issue {flight.issue}")
+            round_ = extra if choice is None else flips[choice]
+            self.script[cycle] = (flight.index, round_, 1)
+        self.planned.append((flight, pattern))
+
+    def step(self, cycle):
+        state = self.state
+        tile = self.tile
+        output = tile.output
+        self.outputs.append(None if output is None else (output.tile, output.index, output.round, output.flip))
+
+        self.sequence(tile, cycle)
+        if tile.flights and tile.flights[-1].issue == cycle:
+            self.plan(tile.flights[-1])
+
+        message = tile.inbox
+        if message is not None:
+            for flight in tile.flights:
+                if flight.index != message.index or not flight.issue <= cycle <= flight.commit:
+                    continue
+                flight.touched = True
+                if not message.flip:
+                    continue
+                if message.round in flight.tracker:
+                    flight.tracker.remove(message.round)
+                elif len(flight.tracker) < SLOTS:
+                    flight.tracker.append(message.round)
+                else:
+                    flight.overflow = True
+
+        pushes = []
+        updates = []
+        for flight in tile.flights:
+            if flight.commit == cycle:
+                updates.append(self.commit(tile, flight, cycle, pushes))
+        tile.flights = [flight for flight in tile.flights if flight.commit > cycle]
+
+        stale = state.apply(message) if message is not None else None
+        for update in updates:
+            update()
+        if message is not None:
+            state.stale[message.target] = stale
+
+        # every cycle is allowed a grant but the last, which empties the exchange
+        granted = cycle < WINDOW - 1 and tile.output is not None and not tile.grant
+        tile.inbox = None
+        if cycle + 1 in self.script:
+            index, round_, flip = self.script[cycle + 1]
+            tile.inbox = Message(-1, -1, self.number, index, round_, flip, -1)
+        if tile.output is None or tile.grant:
+            tile.output = tile.queue.popleft() if tile.queue else None
+        tile.grant = granted
+        tile.queue.extend(pushes)
+        if len(tile.queue) > QUEUE_DEPTH:
+            raise AssertionError(f"queue overflow in cycle {cycle}")
+
+        if cycle == WINDOW - 1:
+            tile.queue.clear()
+            tile.output = None
+            tile.grant = False
+            tile.inbox = None
+
+
+class TileFrame:
+    """Errors and flags of the sixteen components of one tile, by local index."""
+
+    def __init__(self, number, pass_limit, patterns, seed):
+        self.number = number
+        self.pass_limit = pass_limit
+        self.patterns = patterns
+        self.rng = np.random.default_rng(seed)
+        self.errors = [set() for _ in range(PER_TILE)]
+        self.flags = [set() for _ in range(PER_TILE)]
+        self.model = None
+
+    def rounds(self, count, taken):
+        chosen = []
+        while len(chosen) < count:
+            round_ = int(self.rng.integers(1, gf.SIZE))
+            if round_ not in taken and round_ not in chosen:
+                chosen.append(round_)
+        return chosen
+
+    def state(self):
+        components = COMPONENTS
+        s1 = [0] * components
+        s3 = [0] * components
+        parity = [0] * components
+        slots = [[] for _ in range(components)]
+        for index in range(PER_TILE):
+            owner = component(self.number, index)
+            for round_ in self.errors[index]:
+                s1[owner] ^= round_
+                s3[owner] ^= gf.CUBE[round_]
+                parity[owner] ^= 1
+            slots[owner] = sorted(self.flags[index])[:SLOTS]
+        return State(s1, s3, parity, slots)
+
+    def run(self):
+        self.model = ScriptedTile(self.state(), self.pass_limit, self.number, self.patterns, self.rng).run()
+        return self.model
+
+    def words(self):
+        for word in range(WORDS):
+            round_ = word + 1
+            data = sum(1 << x for x in range(PER_TILE) if round_ in self.errors[x])
+            flag = sum(1 << x for x in range(PER_TILE) if round_ in self.flags[x])
+            yield round_, data, flag
+
+
+# A flip message whose round the tracker already holds takes the round out again. The patterns
+# repeat a round in the tracker's second entry, in the cycle that copies the tracker for the
+# result, and in the cycle after, with the round inside and outside the result's flips. Deeper
+# entries need results with three and four flips, from flagged errors.
+TRACKER_TWICE = [
+    [(2, 0), (DECODE_LATENCY - 1, 0)],
+    [(2, None), (DECODE_LATENCY - 1, None)],
+    [(2, 0), (4, 1), (6, 1)],
+    [(3, 1), (DECODE_LATENCY - 2, 1)],
+]
+TRACKER_DEEP = [
+    [(1, 0), (3, 1), (5, 2), (7, 2)],
+    [(1, 0), (2, 1), (3, 2), (4, 3), (5, 3)],
+]
+
+
+def tracker_case():
+    number = 6
+    twice = TileFrame(number, 1, TRACKER_TWICE, 11000)
+    for index in range(PER_TILE):
+        twice.errors[index] = set(twice.rounds(2, ()))
+    deep = TileFrame(number, 1, TRACKER_DEEP, 11001)
+    # components are issued in order from the tile's own index
+    for index in range(PER_TILE):
+        if pattern_of(TRACKER_DEEP, (index - number) % PER_TILE) is TRACKER_DEEP[0]:
+            errors = deep.rounds(3, ())
+            deep.errors[index] = set(errors)
+            deep.flags[index] = set(errors[1:])
+        else:
+            errors = deep.rounds(4, ())
+            deep.errors[index] = set(errors)
+            deep.flags[index] = set(errors)
+    frames = [twice, deep]
+    for item in frames:
+        model = item.run()
+        if len(model.planned) != PER_TILE:
+            raise RuntimeError(f"{len(model.planned)} issues in a tile frame, not {PER_TILE}")
+        for flight, pattern in model.planned:
+            needed = max((choice for _, choice in pattern if choice is not None), default=-1) + 1
+            if not flight.result.ok or len(flight.result.flips) < needed:
+                raise RuntimeError(f"component {flight.component}: result {flight.result.describe()} "
+                                   f"has too few flips for its pattern")
+        if model.stats.get("commit") != PER_TILE:
+            raise RuntimeError("a result of a tile frame was discarded")
+    return frames
+
+
+def tile_cycles(frames):
+    blank = {"reset": 0, "valid": 0, "first": 0, "last": 0, "round": 0, "data": 0, "flag": 0,
+             "in_valid": 0, "in_index": 0, "in_round": 0, "in_flip": 0, "allow": 0,
+             "request_valid": 0, "request_round": 0, "limit": 0}
+    cycles = [dict(blank, reset=1) for _ in range(TILE_RESET_CYCLES)]
+    cycles += [dict(blank) for _ in range(4)]
+    lasts = []
+    for item in frames:
+        for round_, data, flag in item.words():
+            cycles.append(dict(blank, valid=1, first=int(round_ == 1), last=int(round_ == WORDS),
+                               round=round_, data=data, flag=flag))
+        lasts.append(len(cycles) - 1)
+        cycles += [dict(blank) for _ in range(3)]
+    end = lasts[-1] + 3 + 2 * WORDS + 10
+    while len(cycles) < end:
+        cycles.append(dict(blank))
+    expected = [None] * len(cycles)
+    for cycle in range(TILE_RESET_CYCLES + 2, len(cycles)):
+        expected[cycle] = {"out": None, "flip_bits": 0, "failed": None}
+
+    # the pass limit is sampled two cycles after the last word, the window starts one later
+    sampled = 0
+    for item, last in zip(frames, lasts):
+        for cycle in range(sampled, last + 2):
+            cycles[cycle]["limit"] = item.pass_limit
+        sampled = last + 2
+        model = item.model
+        start = last + 3
+        for cycle, (index, round_, flip) in model.script.items():
+            cycles[start + cycle - 1].update(in_valid=1, in_index=index, in_round=round_, in_flip=flip)
+        for cycle in range(WINDOW):
+            cycles[start + cycle]["allow"] = int(cycle < WINDOW - 1)
+            expected[start + cycle]["out"] = model.outputs[cycle]
+        state = model.state
+        for word in range(WORDS):
+            cycles[last + 252 + word].update(request_valid=1, request_round=word + 1)
+            bits = 0
+            for index in range(PER_TILE):
+                if word + 1 in state.flips[component(item.number, index)]:
+                    bits |= 1 << index
+            expected[last + 254 + word]["flip_bits"] = bits
+        expected[last + 254]["failed"] = sum(state.dirty(component(item.number, index)) for index in range(PER_TILE))
+    if len(cycles) > TILE_MAX_CYCLES:
+        raise RuntimeError(f"{len(cycles)} cycles in a tile case, over {TILE_MAX_CYCLES}")
+    return cycles, expected
+
+
+def write_tile_case(folder, frames):
+    numbers = {item.number for item in frames}
+    assert len(numbers) == 1
+    number = numbers.pop()
+    cycles, expected = tile_cycles(frames)
+    folder.mkdir(parents=True, exist_ok=True)
+    order = ["reset", "valid", "first", "last", "round", "data", "flag", "in_valid", "in_index", "in_round",
+             "in_flip", "allow", "request_valid", "request_round", "limit"]
+    stimulus = [HEADER]
+    for cycle in cycles:
+        stimulus.append(" ".join(f"{cycle[key]:x}" for key in order) + f" {number:x}")
+    response = [HEADER]
+    for item in expected:
+        if item is None:
+            response.append("0 0 0 0 0 0000 0 0 0")
+            continue
+        out = item["out"]
+        out_fields = "0 0 0 00 0" if out is None else f"1 {out[0]:x} {out[1]:x} {out[2]:02x} {out[3]:x}"
+        failed = "0 0" if item["failed"] is None else f"1 {item['failed']:x}"
+        response.append(f"1 {out_fields} {item['flip_bits']:04x} {failed}")
+    (folder / "stimulus.hex").write_text("\n".join(stimulus) + "\n")
+    (folder / "expected.hex").write_text("\n".join(response) + "\n")
+    (folder / "length.hex").write_text(f"{HEADER}\n{len(cycles):08x}\n")
+
+
+def describe_tile(name, frames):
+    lines = [f"{name}: {len(frames)} tile frames"]
+    for number, item in enumerate(frames):
+        model = item.model
+        fired = ", ".join(f"{label} {model.stats[rule]}" for rule, label in RULES.items() if model.stats.get(rule))
+        lines.append(f"  frame {number}: tile {item.number}, pass_limit {item.pass_limit}, "
+                     f"{len(model.script)} messages in, {model.stats.get('commit', 0)} commits")
+        lines.append(f"    rules: {fired or 'none'}")
+    return lines
+
+
 CASES = {
     "workload": lambda: workload_case(1000, 8),
     "gaps": lambda: workload_case(2100, 4),
@@ -740,6 +1021,10 @@ CASES = {
     "passes": passes_case,
     "clean": clean_case,
     "directed": directed_case,
+}
+
+TILE_CASES = {
+    "tile_tracker": tracker_case,
 }
 
 
@@ -790,6 +1075,12 @@ def main(argv=None):
                 item.run()
         write_case(Path(args.out) / name, frames)
         report += describe(name, frames)
+    for name, build in TILE_CASES.items():
+        if args.only and name not in args.only:
+            continue
+        frames = build()
+        write_tile_case(Path(args.out) / name, frames)
+        report += describe_tile(name, frames)
     report.append(f"written in {time.time() - start:.1f} s")
     print("\n".join(report))
     return 0

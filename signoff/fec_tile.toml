@@ -6,6 +6,12 @@ synth = "build/flow/fec_tile/1_synth.v"
 odb = "build/flow/fec_tile/6_final.odb"
 gds = "build/flow/fec_tile/6_final.gds"
 
+# one tile alone, its exchange input driven from a script
+[[extra_bench]]
+top = "fec_tile_tb"
+files = ["tb/fec_tile_tb.sv"]
+plusargs = ["+case=tile_tracker"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fec_tile.sdc"]
