@@ -405,6 +405,7 @@ for {set round 0} {$round < 4} {incr round} {
       incr added $stages
     }
     puts "clock: $added delay stages at the group roots"
+    detailed_placement
     estimate_parasitics -placement
     continue
   }
@@ -418,6 +419,8 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$added} {
     break
   }
+  # the stages stand on one spot until legalised, which lengthens their wires
+  detailed_placement
   estimate_parasitics -placement
 }
 

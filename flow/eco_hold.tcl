@@ -1,0 +1,79 @@
+source flow/backend.tcl
+
+# Hold repair by buffers on the routed database, for the last few misses. The
+# cells already placed are locked, so that only the new buffers move in
+# legalisation. The nets that touch a new buffer lose their wires and are
+# routed again, the rest keep theirs.
+load_stage 5_4_eco
+foreach corner $corners {
+  read_spef -corner $corner $out/5_3_route.spef
+}
+report_corners 5_4_eco_hold_before
+
+set misses 0
+foreach corner $corners {
+  if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
+    incr misses
+  }
+}
+if {!$misses} {
+  puts "eco: no hold misses, nothing to repair"
+  exit
+}
+
+set block [ord::get_db_block]
+set before {}
+set locked {}
+foreach inst [$block getInsts] {
+  lappend before [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set before [lsort $before]
+
+global_route -start_incremental
+repair_timing -hold -hold_margin 2.0 -max_buffer_percent 2
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets of the new buffers
+set nets {}
+set added 0
+foreach inst [$block getInsts] {
+  if {[lsearch -sorted $before [$inst getName]] >= 0} {
+    continue
+  }
+  incr added
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+}
+set nets [lsort -unique $nets]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $added hold buffers, [llength $nets] nets to route again"
+global_connect
+global_route -end_incremental
+
+detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set violations 0
+if {[file exists $reports/5_4_eco_drc.rpt]} {
+  set violations [llength [regexp -all -inline -line {^violation type} [exec cat $reports/5_4_eco_drc.rpt]]]
+}
+set report_file [open $reports/5_4_eco_drc.txt w]
+puts $report_file "violations $violations"
+close $report_file
+puts "eco: $violations violations after routing the hold buffers"
+
+write_db $out/5_4_eco.odb
