@@ -18,6 +18,7 @@ r05 tile first full pass      fec_tile    sign-off     -9.1     -9.1      +0.1  
 r06 top first full pass       baddeck_fec sign-off     -83.4    -371.0    -33.9     0          0 / not run  not kept    not kept   5,150 um2, 63.3% [1]_
 r07 tile, grant in the centre fec_tile    sign-off     +20.9    0.0       +2.8      0          0 / 0        not kept    283        5,492 um2, 61.9%
 r08 top on the frozen RTL     baddeck_fec sign-off     -15.8    -16.7     -21.8     0          0 / 2,517    3,197+1,395 573, 705   5,064 um2, 63.5% [1]_
+r09 tile, hold margin 16 ps   fec_tile    sign-off     +12.5    0.0       +9.9      0          0 / 0        3,647+52    281        5,652 um2, 63.7%
 === ========================= =========== ============ ======== ========= ========= ========== ============ =========== ========== ====================
 
 Hold is the worst hold slack at FF. DRC gives the router's markers, then the
