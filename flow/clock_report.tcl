@@ -17,6 +17,8 @@ proc net_clock_group {net} {
       set group $root
     } elseif {[regexp {^clk_tiles_(west|east)_drive$} [$inst getName]]} {
       set group tiles
+    } elseif {[string match clk_sram_* [$inst getName]]} {
+      set group srams
     } elseif {[string match BUF* [[$inst getMaster] getName]]} {
       set group [net_clock_group [[$inst findITerm A] getNet]]
     }
@@ -29,7 +31,7 @@ proc report_clock_groups {file} {
   global clock_group_of
   array unset clock_group_of
   set block [ord::get_db_block]
-  set names {tiles ports band centre core}
+  set names {tiles srams ports band centre core}
   foreach group $names {
     set late($group) {}
     set early($group) {}

@@ -206,7 +206,11 @@ foreach group [lrange $groups 1 end] {
 }
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -clk_nets $tree_nets {*}$cts_options
 
-# srams onto the nearest leaf of the band's tree
+# srams
+# Each SRAM's clock pin gets a leaf buffer of its own beside the pin, fed
+# from the root of the band's tree, and is clocked sram_lag ahead of the
+# registers: its inputs need 50 ps of hold, and its read path has over
+# 300 ps to spare.
 proc leaf_nets {net} {
   set leaves {}
   set nets [list $net]
@@ -228,29 +232,16 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-set band_leaves {}
-foreach net [leaf_nets $group_net(band)] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend band_leaves [list $net $x $y]
-    }
-  }
-}
+set sram_leaves {}
 foreach pin $sram_pins {
   set box [$pin getBBox]
-  set best ""
-  set distance 1e12
-  foreach leaf $band_leaves {
-    lassign $leaf net x y
-    set d [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-    if {$d < $distance} {
-      set distance $d
-      set best $net
-    }
-  }
-  $pin connect $best
-  puts [format "clock: [[$pin getInst] getName]/clk on [$best getName], driver %.1f um away" [expr {$distance / 1000.0}]]
+  set inst [$pin getInst]
+  set side [expr {[$box xMin] < [[$inst getBBox] xMin] + 1000 ? -1 : 1}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0 + 3.0 * $side}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set net [clock_stage sram_[lsearch $sram_pins $pin] $x $y $group_net(band)]
+  $pin connect $net
+  lappend sram_leaves $net
 }
 set sram_pins {}
 
@@ -268,6 +259,7 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set stage_delay 24.0
 set centre_lead 50.0
+set sram_lag 40.0
 set target_percentile 0.97
 
 proc tile_insertion {role} {
@@ -277,7 +269,7 @@ proc tile_insertion {role} {
   return $values
 }
 set tile_late [dict get [tile_insertion slow] late_mean_ps]
-set offsets [dict create tiles [expr {-$tile_late}] ports 0.0 band 0.0 centre $centre_lead core 0.0]
+set offsets [dict create tiles [expr {-$tile_late}] srams [expr {-$sram_lag}] ports 0.0 band 0.0 centre $centre_lead core 0.0]
 
 # sinks on a net that also feeds buffers get a leaf buffer of their own
 proc split_mixed_nets {root} {
@@ -321,14 +313,25 @@ proc split_mixed_nets {root} {
 foreach group [lrange $groups 1 end] {
   split_mixed_nets $group_net($group)
 }
-estimate_parasitics -placement
+
+# Arrivals come from global routes: estimated from placement on M5 alone,
+# leaves that the router takes to M6 and M7 moved by up to 60 ps.
+set_global_routing_layer_adjustment [join $layers -] $routing_adjustment
+global_route -allow_congestion
+estimate_parasitics -global_routing
 
 set leaves {}
 foreach net $tile_leaves {
   lappend leaves [list tiles $net [[$net getFirstOutput] getInst]]
 }
+foreach net $sram_leaves {
+  lappend leaves [list srams $net [[$net getFirstOutput] getInst]]
+}
 foreach group [lrange $groups 1 end] {
   foreach net [leaf_nets $group_net($group)] {
+    if {$net in $sram_leaves} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         lappend leaves [list $group $net [$iterm getInst]]
@@ -348,6 +351,34 @@ proc leaf_arrival {net} {
     }
   }
   return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# The stages stand on one spot until legalised, which lengthens their wires.
+proc reroute_clock {} {
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# delay stages taken back from in front of a driver, as far as it has them
+proc remove_delay {driver stages} {
+  global block
+  set removed 0
+  while {$removed < $stages} {
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set stage [[$net getFirstOutput] getInst]
+    if {![string match clk_delay_* [$stage getName]] || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set upstream [[$stage findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $net
+    $input connect $upstream
+    incr removed
+  }
+  return $removed
 }
 
 # delay in front of a driver, in buffer stages placed at the driver
@@ -376,7 +407,7 @@ for {set round 0} {$round < 4} {incr round} {
         set target [expr {max($target, $value)}]
       }
     }
-    foreach group $groups {
+    foreach group [concat $groups srams] {
       set values {}
       foreach leaf $leaves value $normalised {
         if {[lindex $leaf 0] eq $group} {
@@ -392,6 +423,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   # what every leaf of a group lacks goes in front of the group's root once
   set added 0
+  global_route -start_incremental
   if {$round == 0} {
     foreach group [lrange $groups 1 end] {
       set least 1e9
@@ -405,27 +437,30 @@ for {set round 0} {$round < 4} {incr round} {
       incr added $stages
     }
     puts "clock: $added delay stages at the group roots"
-    detailed_placement
-    estimate_parasitics -placement
+    reroute_clock
     continue
   }
   foreach leaf $leaves value $normalised {
     lassign $leaf group net driver
     set stages [expr {int(floor(($target - $value) / $stage_delay + 0.5))}]
-    add_delay $driver $stages $round
-    incr added $stages
+    if {$stages > 0} {
+      add_delay $driver $stages $round
+      incr added $stages
+    } elseif {$stages < 0} {
+      incr added [remove_delay $driver [expr {-$stages}]]
+    }
   }
   puts "clock: round $round added $added delay stages"
+  reroute_clock
   if {!$added} {
     break
   }
-  # the stages stand on one spot until legalised, which lengthens their wires
-  detailed_placement
-  estimate_parasitics -placement
 }
 
 source flow/clock_report.tcl
 report_clock_groups $reports/5_1_cts_clock.txt
+grt::clear_route_guides
+estimate_parasitics -placement
 
 # long data wires
 # With the stock margins the centre's long nets left 29 pins above the 320 ps
