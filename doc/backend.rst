@@ -56,17 +56,21 @@ count from the mean clock arrival before timing is repaired.
 Clock tree
 ----------
 
-The tree is built of BUFx12_ASAP7_75t_L. Clock wires are estimated with the
-resistance and capacitance of M5 (19 ohm/um) in place of the platform's
-51 ohm/um. The clock gates (ICGx1) stay in the tree, and each gets a subtree
-of its own.
+The tile's tree is built by the tree builder of BUFx12_ASAP7_75t_L. Clock
+wires are estimated with the resistance and capacitance of M5 (19 ohm/um) in
+place of the platform's 51 ohm/um. The clock gates (ICGx1) stay in the tree,
+and each gets a subtree of its own. The tile's views state the insertion from
+its clk pin to its registers at each corner (``fec_tile_<corner>.clock``).
 
-At the top the tiles are sinks whose insertion delay comes from the
-``max_clock_tree_path`` arcs of their slow view. The tree builder would put
-the SRAMs on the tiles' macro tree and clock them well ahead of the registers
-that they exchange data with. Their clock pins are therefore disconnected
-before the tree is built and then joined to the nearest leaf net of the
-register tree.
+The top's tree is built by ``flow/clock_top.tcl`` and is described with its
+figures in the floorplan document (Clocking). Its trunk, the H-tree to the
+tiles and the delay lines are placed by the script, the tree builder builds
+only the trees of the four register groups, and a balance step brings every
+leaf to the arrival of the tiles' registers. The SRAMs' clock pins are
+disconnected before the trees are built and joined to the nearest leaf of the
+band's tree afterwards, because the tree builder would otherwise put them on
+the tiles' macro tree. The same script buffers long data nets against a slew
+20% below the limit before routing.
 
 Routing
 -------

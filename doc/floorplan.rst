@@ -103,9 +103,8 @@ total                                       832
 
 Per um of band height the horizontal layers offer 27.8 M2 tracks, 20.8 on M4
 and 15.6 on M6. Counting 30% of M2 (cell pins and rails), 60% of M4, and 60% of
-the M6 tracks that the M8 straps' via stacks leave (two 1.6 um straps every
-10 um take 32%), about 27 tracks per um are usable, so the cut needs 31 um of
-band. With the gap on the centre line, the cut crosses about 100 um of logic,
+the M6 tracks that the grid's M6 straps leave (they cover 5%), about 29
+tracks per um are usable, so the cut needs 29 um of band. With the gap on the centre line, the cut crosses about 100 um of logic,
 about 2,700 tracks. A cut through an SRAM has only M6 over 84 um and the
 strip above it, about 1,000 tracks, and carries only the nets of the lanes on
 its far side, fewer than 500. The band is therefore as high as the SRAMs, their
@@ -134,16 +133,23 @@ Power grid
 layer  use             width        pitch      connects to
 ====== =============== ============ ========== ====================================
 M1, M2 rails           0.018 um     row        each other and M5
-M5     straps          0.12 um      10.8 um    M8 (band, channels, strip)
-M5     tile pins       0.12 um      2.976 um   M8
-M5     SRAM straps     0.12 um      2.976 um   SRAM M4 pins and M8
-M8     mesh            1.6 um       10 um      M5 through M6 and M7, M9
+M5     straps          0.12 um      10.8 um    M6 (band, channels, strip)
+M5     tile pins       0.12 um      2.976 um   M6
+M5     SRAM straps     0.12 um      2.976 um   SRAM M4 pins and M6
+M6     straps          0.288 um     10.8 um    M5 and M7, over the whole die
+M7     straps          0.544 um     10.8 um    M6 and M8, over the whole die
+M8     mesh            1.6 um       10 um      M7 and M9
 M9     mesh, pins      1.6 um       10 um      M8
 ====== =============== ============ ========== ====================================
 
-The via arrays between M6 and M7 use a cut pitch of 0.078 um and those between
-M8 and M9 one of 0.114 um, because the kit's defaults break the cut spacing
-rules. Bumps are 50 um apart for each rail, VSS offset by 25 um in x and y
+Each pair of neighbouring layers is joined on its own. A stack of vias from M5
+straight to M8 leaves an M6 pad as tall as the M8 strap, 1.5 um against the
+deck's limit of 640 nm for M6 (M6.W.2), and puts V7 cuts at the edge of a
+54 nm M7 pad (V7.M7.EN.1). The via arrays from M5 to M8 use a cut pitch of
+0.078 um and those between M8 and M9 one of 0.114 um, because the kit's
+defaults break the cut spacing rules. The M6 and M7 straps cover 5.3% and
+10.1% of those layers, which the top's signal routing can spare.
+Bumps are 50 um apart for each rail, VSS offset by 25 um in x and y
 from VDD, with 16 um pads. The grid stage writes one feed point on every M9
 strap of the bump's rail under each pad, at the pad's centre, into
 ``build/flow/baddeck_fec/power_sources.toml``, for the drop analysis. The drop
@@ -197,6 +203,67 @@ file's die line, and the file must then be generated again for the new
 outline. The floorplan check fails on a port that the file does not list, a
 line for a port that does not exist, and a pin whose edge, layer, offset or
 place in its edge's order differs from the file.
+
+Clocking
+--------
+
+clk enters at the middle of the south edge. The top's tree is built by
+``flow/clock_top.tcl`` in five parts, each placed by the script from the
+floorplan's geometry:
+
+* a trunk of BUFx24 from the clk pin to a hub in the vertical centre channel
+  at the height of the middle of the tile array, and on through the gap
+  between the first two SRAMs into the band;
+* an H-tree of BUFx24 from the hub to the sixteen tile pins: one branch to
+  each half's vertical channel (139 um), one to the middle of each quarter's
+  two rows of tiles (84 um), and a leaf buffer in the channel under each
+  row of clock pins, halfway to its tile's pin, so that every level has the
+  same length in both halves;
+* one tree from the tree builder for each group of the top's registers: the
+  stream port registers along the north edge, the rest of the north band,
+  the exchange centre, and the core logic in the channels and the south
+  strip, with leaves of at most 16 sinks within 30 um;
+* a leaf buffer beside each SRAM's clock pin, fed from the root of the
+  band's tree;
+* delay lines of BUFx12 that bring every leaf to its group's arrival, first
+  one line in front of each group's root for what all its leaves lack, then
+  one in front of each leaf.
+
+The tiles set the arrival. A tile's registers are reached the tile's own
+insertion after its clock pin, 250.4 ps at SS and 133.4 ps at FF (mean late
+and early arrival, from the tile's views), and the H-tree reaches the pins
+at about 390 ps at SS, so the tiles' registers are clocked at about 640 ps.
+Every leaf of the register groups is delayed to that arrival, except that
+the exchange centre is clocked 50 ps later and the SRAMs 40 ps earlier:
+
+* The centre's lead gives the exchange request, which runs from a tile's
+  output register across the die and through the arbiters within one cycle,
+  time that the centre's registers return on their short paths back to the
+  tiles (the grant and the message, within the tiles' 60% input budget).
+* Each SRAM input needs 50 ps of hold, while its read path has over 300 ps
+  to spare, so the SRAMs are clocked ahead of the registers that feed them.
+
+The balance reads arrivals from a global route of the whole top, because
+the placement estimate, with every clock wire on M5, put leaves that the
+router takes to M6 and M7 up to 60 ps away from their routed arrival. A
+stage is about 24 ps at SS, so a leaf lands within about 12 ps of its
+target, and a leaf that ends up later than that loses stages. The tree
+builder's own trees spread their leaves over 120 to 190 ps within one group,
+which is why every leaf has its own line. The SRAMs' clock pins are taken off
+the tree before it is built, because the tree builder would put them on the
+tiles' macro tree.
+
+The insertion is set by the tiles, about 390 ps of H-tree over up to 480 um
+from the clk pin and 250 ps inside the tile, and not by the register trees,
+which reach their leaves at 450 to 610 ps at SS before the delay lines. It
+is therefore not lower than the previous tree's, whose port registers were
+clocked at 573 ps on average, but no register is now behind the tiles'
+registers by more than the delay stage's resolution.
+
+The flat check's skew bar is derived from this structure. Registers that
+share a group lie within the port-register bar of 50 ps of each other, and
+the centre stands 50 ps behind the rest, so the spread of clk over every
+register of the die, the tiles' included, is at most 100 ps.
 
 Scan
 ----

@@ -121,6 +121,13 @@ top-final-views: $(TOP_FINAL_VIEWS)
 top-final-check: top-final
 	$(call final_check)
 
+# hold buffers of the top after each stage that adds them, by the pin they serve
+HOLD_STAGES := 5_1_cts 5_2_grt 5_4_eco
+.PHONY: top-hold-buffers
+top-hold-buffers: $(HOLD_STAGES:%=$(TOP_OUT)/reports/hold_buffers_%.txt)
+$(TOP_OUT)/reports/hold_buffers_%.txt: $(TOP_OUT)/%.odb flow/check/hold_buffers.tcl
+	DATABASE=$< $(OPENROAD) flow/check/hold_buffers.tcl > $@.log 2>&1 && grep -v '^\[' $@.log > $@
+
 # sign-off of both levels, the top even when the tile fails
 signoff-run: tile-final tile-final-views top-final top-final-views
 	@status=0; \
