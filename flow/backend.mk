@@ -17,7 +17,7 @@ TILE_FINAL_VIEWS := $(TILE_FINAL)/$(TILE).lef $(VIEW_CORNERS:%=$(TILE_FINAL)/$(T
 # Stages from the clock tree to the layout, the same at both levels.
 # $(1) is the level's folder, $(2) the files that only the top reads, $(3)
 # the LEF and GDS files that the top's stream adds, and $(4) the top's hold
-# repair on the routed database.
+# repair on the routed database, which runs with ECO_HOLD=1.
 define backend_stages
 $(1)/5_1_cts.hash: $(1)/4_place.odb $(2) FORCE
 	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/cts.tcl $$(SDC))
@@ -35,7 +35,7 @@ $(1)/5_3_route.odb: $(1)/5_3_route.hash
 	$$(call run_stage,5_3_route,$$(OPENROAD) flow/route.tcl)
 
 $(1)/5_4_eco.hash: $(1)/5_3_route.odb $(2) FORCE
-	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/extract.tcl flow/eco.tcl $(4) $$(SDC))
+	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/extract.tcl flow/eco.tcl $(4) $$(SDC),$$(ECO_HOLD))
 $(1)/5_4_eco.odb: $(1)/5_4_eco.hash
 	$$(call run_stage,5_4_extract,$$(OPENROAD) flow/extract.tcl)
 	$$(call run_stage,5_4_eco,$$(OPENROAD) flow/eco.tcl)

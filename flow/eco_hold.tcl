@@ -3,7 +3,13 @@ source flow/backend.tcl
 # Hold repair by buffers on the routed database, for the last few misses. The
 # cells already placed are locked, so that only the new buffers move in
 # legalisation. The nets that touch a new buffer lose their wires and are
-# routed again, the rest keep theirs.
+# routed again, the rest keep theirs. The detailed router still works through
+# the whole top once, which takes as long as the first routing, so the stage
+# runs only when asked for (ECO_HOLD=1).
+if {![info exists ::env(ECO_HOLD)] || !$::env(ECO_HOLD)} {
+  puts "eco: hold repair on the routed database not requested (ECO_HOLD)"
+  exit
+}
 load_stage 5_4_eco
 foreach corner $corners {
   read_spef -corner $corner $out/5_3_route.spef
