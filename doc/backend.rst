@@ -91,10 +91,17 @@ database in memory, and a database written after it breaks the minimum-area
 and spacing rules. The ECO session reads that SPEF at both corners and gives
 every cell of each failing setup path, from the endpoint back to the
 launching register, its SLVT twin. The twins share footprint and pins, so no
-wire is routed again. Hold misses need buffers, and routing them again on a
-routed database ended in connectivity breaks (DRT-0206) on nets that had not
-been touched, so the stage reports them and leaves them to the earlier
-stages' margin.
+wire is routed again.
+
+Hold misses need buffers. At the top, ``flow/eco_hold.tcl`` places them on
+the routed database when make is run with ``ECO_HOLD=1``: every cell already
+placed is locked, so that only the new buffers move in legalisation, the nets
+that touch a new buffer lose their wires, and the global and detailed
+routers route them again while every other net keeps its wires. The
+detailed router's first iteration still works through the whole top, which
+took 54 minutes and 20 GB for 44 buffers on run r08's layout, as long as the
+first routing, so the stage is meant for the last few misses and does not run
+by default.
 
 Fill and final files
 --------------------
