@@ -101,7 +101,8 @@ routers route them again while every other net keeps its wires. The
 detailed router's first iteration still works through the whole top, which
 took 54 minutes and 20 GB for 44 buffers on run r08's layout, as long as the
 first routing, so the stage is meant for the last few misses and does not run
-by default.
+by default. That trial was stopped in the router's second iteration to free
+memory, so the stage has not yet been seen to finish.
 
 Fill and final files
 --------------------
