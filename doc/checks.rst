@@ -5,7 +5,8 @@ The sign-off command judges function, equivalence, crossings, timing of each
 level, the layout, power and the decks. The checks below cover what it does
 not measure: the scan chains, unknown values after reset, the exchange
 latency, the workload figures on the final netlists, timing of the whole
-hierarchy flat, and the floorplan and threshold voltage targets. ``make checks`` runs them on the final layout and the RTL,
+hierarchy flat, and the floorplan and threshold voltage targets. ``make
+checks`` runs them on the final layout and the RTL,
 and ``make checks-bad`` runs each on a damaged input that it must refuse.
 ``make signoff`` runs both after the sign-off runs.
 
@@ -15,8 +16,8 @@ check                            target                       bar
 design check, final database     ``tile-final-check``,        constraints match, no unconstrained
                                  ``top-final-check``          endpoint, macros legal, supplies joined,
                                                               SLVT at most 25% of the cells
-floorplan check, placed database ``tile-check``, ``top-check`` utilization, die aspect, channels, pin
-                                                              edges, macro orientation, scan flops
+floorplan check, placed database ``tile-check``,              utilization, die aspect, channels, pin
+                                 ``top-check``                edges, macro orientation, scan flops
 scan shift simulation            ``scan-tile``, ``scan-top``  every chain shifts a pattern intact, with
                                                               the length and inversion of its netlist
 four-state simulation            ``xprop``                    no control output unknown after reset

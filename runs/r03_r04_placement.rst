@@ -29,18 +29,18 @@ the aim of 12 to 14 levels and will lose slack to the clock tree.
 The top (558.0 x 464.9 um, aspect 1.200, channels 11.88 and 10.53 um) misses
 by 42.7 ps:
 
-=================================================================== ========= =====
-path                                                                slack     cells
-=================================================================== ========= =====
-exchange_centre/grant_held to the arbiters to tile[15]/exchange_grant -42.7 ps 15
-ingress/same to tile_slice[15] to tile[15]/word_data[2]             -19.1 ps  14
-scan_in[1] to egress/word[5]                                        -18.8 ps  2
-=================================================================== ========= =====
+===================================================================== ========= =====
+path                                                                  slack     cells
+===================================================================== ========= =====
+exchange_centre/grant_held to the arbiters to tile[15]/exchange_grant -42.7 ps  15
+ingress/same to tile_slice[15] to tile[15]/word_data[2]               -19.1 ps  14
+scan_in[1] to egress/word[5]                                          -18.8 ps  2
+===================================================================== ========= =====
 
 The slice path ran combinationally into the tile's input register across the
 die, with a 532 ps slew on the wire, against the specification, which registers
 the slice at the top. Commit 3bb6c68 moved the partner butterfly one cycle
 earlier and registered the slice, keeping the tile's input at a + 3. The grant
-path is the exchange's one-cycle return, which the specification requires; it
+path is the exchange's one-cycle return, which the specification re  quires; it
 is within the placement bar of -50 ps and is the first path to read after the
 clock tree.
