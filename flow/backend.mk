@@ -16,8 +16,9 @@ TILE_FINAL_VIEWS := $(TILE_FINAL)/$(TILE).lef $(VIEW_CORNERS:%=$(TILE_FINAL)/$(T
 
 # Stages from the clock tree to the layout, the same at both levels.
 # $(1) is the level's folder, $(2) the files that only the top reads, $(3)
-# the LEF and GDS files that the top's stream adds, and $(4) the top's hold
-# repair on the routed database, which runs with ECO_HOLD=1.
+# the LEF and GDS files that the top's stream adds, and $(4) the top's own
+# repairs on the routed database: supply strap ends against signal wires, and
+# hold, which runs with ECO_HOLD=1.
 define backend_stages
 $(1)/5_1_cts.hash: $(1)/4_place.odb $(2) FORCE
 	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/cts.tcl $$(SDC))
@@ -39,7 +40,8 @@ $(1)/5_4_eco.hash: $(1)/5_3_route.odb $(2) FORCE
 $(1)/5_4_eco.odb: $(1)/5_4_eco.hash
 	$$(call run_stage,5_4_extract,$$(OPENROAD) flow/extract.tcl)
 	$$(call run_stage,5_4_eco,$$(OPENROAD) flow/eco.tcl)
-	$(if $(4),$$(call run_stage,5_4_eco_hold,$$(OPENROAD) $(4)))
+	$(if $(4),$$(call run_stage,5_4_eco_grid,$$(OPENROAD) flow/eco_grid.tcl))
+	$(if $(4),$$(call run_stage,5_4_eco_hold,$$(OPENROAD) flow/eco_hold.tcl))
 
 $(1)/6_final.hash: $(1)/5_4_eco.odb $(2) FORCE
 	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/finish.tcl)
@@ -63,7 +65,7 @@ $(1)/6_final_%.timing: $(1)/6_final.spef constraints/$(notdir $(1)).sdc flow/fin
 endef
 
 $(eval $(call backend_stages,$(TILE_OUT),,))
-$(eval $(call backend_stages,$(TOP_OUT),$(TILE_FINAL_VIEWS) flow/clock_top.tcl flow/clock_report.tcl,$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_FINAL)/$(TILE).lef $(TILE_OUT)/6_final.gds,flow/eco_hold.tcl))
+$(eval $(call backend_stages,$(TOP_OUT),$(TILE_FINAL_VIEWS) flow/clock_top.tcl flow/clock_report.tcl,$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_FINAL)/$(TILE).lef $(TILE_OUT)/6_final.gds,flow/eco_grid.tcl flow/eco_hold.tcl))
 
 # views of the final tile, one corner a session
 $(TILE_FINAL)/views.hash: $(TILE_OUT)/6_final.odb $(TILE_OUT)/6_final.spef FORCE
