@@ -17,8 +17,8 @@ TILE_FINAL_VIEWS := $(TILE_FINAL)/$(TILE).lef $(VIEW_CORNERS:%=$(TILE_FINAL)/$(T
 # Stages from the clock tree to the layout, the same at both levels.
 # $(1) is the level's folder, $(2) the files that only the top reads, $(3)
 # the LEF and GDS files that the top's stream adds, and $(4) the top's own
-# repairs on the routed database: supply strap ends against signal wires, and
-# hold, which runs with ECO_HOLD=1.
+# repairs on the routed database: names and supply strap ends, mended in
+# place before extraction, and hold, which runs with ECO_HOLD=1.
 define backend_stages
 $(1)/5_1_cts.hash: $(1)/4_place.odb $(2) FORCE
 	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/cts.tcl $$(SDC))
@@ -38,9 +38,9 @@ $(1)/5_3_route.odb: $(1)/5_3_route.hash
 $(1)/5_4_eco.hash: $(1)/5_3_route.odb $(2) FORCE
 	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/extract.tcl flow/eco.tcl $(4) $$(SDC),$$(ECO_HOLD))
 $(1)/5_4_eco.odb: $(1)/5_4_eco.hash
+	$(if $(4),$$(call run_stage,5_4_eco_grid,$$(OPENROAD) flow/eco_grid.tcl))
 	$$(call run_stage,5_4_extract,$$(OPENROAD) flow/extract.tcl)
 	$$(call run_stage,5_4_eco,$$(OPENROAD) flow/eco.tcl)
-	$(if $(4),$$(call run_stage,5_4_eco_grid,$$(OPENROAD) flow/eco_grid.tcl))
 	$(if $(4),$$(call run_stage,5_4_eco_hold,$$(OPENROAD) flow/eco_hold.tcl))
 
 $(1)/6_final.hash: $(1)/5_4_eco.odb $(2) FORCE

@@ -1,17 +1,35 @@
 source flow/backend.tcl
 
+# The top's routed database is mended in place before extraction.
+load_stage 5_3_route
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Names of clock buffers and nets that were built from a tile's escaped
+# instance name keep its backslashes, which the SPEF reader refuses.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[string match clk_* [$inst getName]] && [string first "\\" [$inst getName]] >= 0} {
+    $inst rename [string map {"\\" ""} [$inst getName]]
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  if {[string match clk_* [$net getName]] && [string first "\\" [$net getName]] >= 0} {
+    $net rename [string map {"\\" ""} [$net getName]]
+    incr renamed
+  }
+}
+puts "eco: $renamed clock names without backslashes"
+
 # Supply straps that the router left touching signal wires. The top's M5
 # straps in the channels run on to the M6 strap at the channels' edge, and a
 # tile pin on the same M5 track then has its wire against the strap's end,
 # with no via there to keep. Each such strap end is cut back from the
 # router's marker to the last via below or above it.
-load_stage 5_4_eco
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set report $reports/5_3_route_drc.rpt
 if {![file exists $report]} {
-  puts "eco: no router markers"
-  exit
+  error "eco: $report is missing"
 }
 
 # markers between a supply net and a signal net on M5, in dbu
@@ -92,4 +110,4 @@ foreach marker $markers {
 }
 puts "eco: $cut strap ends cut back"
 check_supply
-write_db $out/5_4_eco.odb
+write_db $out/5_3_route.odb
