@@ -1,6 +1,7 @@
 source flow/backend.tcl
 
-# The top's routed database is mended in place before extraction.
+# The top's routed database is mended in place before extraction. Each step
+# finds nothing to do on a database that needs no mending.
 load_stage 5_3_route
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -21,6 +22,21 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $renamed clock names without backslashes"
+
+# The delay stages and the trunk share their names with the nets that they
+# drive, which a Verilog netlist cannot hold, so those nets are renamed.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match clk_* $name] && [$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "eco: ${name}_net exists already"
+    }
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "eco: $renamed clock nets renamed apart from their drivers"
 
 # Supply straps that the router left touching signal wires. The top's M5
 # straps in the channels run on to the M6 strap at the channels' edge, and a
