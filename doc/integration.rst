@@ -5,8 +5,10 @@ baddeck-fec is delivered as one hard macro, ``baddeck_fec``, of 556.308 x
 463.590 um on ASAP7. It contains sixteen copies of the hardened tile
 ``fec_tile`` and three fakeram7_256x256 SRAMs, which have no layout in the
 kit and only a typical Liberty view. The figures below come from run r08 of
-the top, built on run r07 of the tile. The top is not signed off yet (see
-Open items).
+the top, built on run r07 of the tile, unless a table names another run. The
+current layout (run r11 of the top on run r09 of the tile) has a new clock
+tree, and the port, clock and power figures of these notes have not yet been
+remade on it. The top is not signed off (see Open items).
 
 Views
 -----

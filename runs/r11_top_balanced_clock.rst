@@ -23,8 +23,28 @@ whose input delay of half a period applies to the 1 ns flow mode only; the
 final figure is the exchange request. Global routing left no overflow
 (6.6% of the tracks used, M2 10.6%, M7 5.5%). Detailed routing took 91
 minutes and 22.3 GB on 10 threads and left 6 markers, shorts and spacing
-between VDD and tile pin wires on M5 (see below). Hold buffers: 3,287 in
-the clock tree stage and 249 in the global route stage.
+between VDD and tile pin wires on M5 (see below).
+
+Hold buffers after each stage, by the pin that their chain ends on
+(``make top-hold-buffers``):
+
+================================ ============ =============
+load                             clock tree   global route
+================================ ============ =============
+port input buffers (streams)     1,099        1,183
+D pins of ingress registers      689          689
+scan inputs (SI)                 952          1,086
+SRAM inputs                      114          114
+tile inputs (cross-level)        0            0
+other logic and registers        433          464
+total                            3,287        3,536
+================================ ============ =============
+
+The stream inputs take most: their minimum input delay of 0 ps counts from
+the mean clock arrival, and the 5% derates on some 640 ps of clock path put
+the capture register up to 60 ps later than the reference at FF. The scan
+inputs take the shift paths between flops on different leaves, whose delay
+lines differ. No path from a tile into the top needed one at these stages.
 
 The balance held at the clock tree stage, on global-route estimates, and
 fell apart after routing. Mean arrival at SS (late) by group, in ps:

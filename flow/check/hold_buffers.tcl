@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
       set kind [expr {$master eq $tile ? "tile inputs" : "SRAM inputs"}]
     } elseif {$pin eq "SI"} {
       set kind "scan inputs (SI)"
-    } elseif {[string match input* $module]} {
+    } elseif {[regexp {^input[0-9]+$} [$sink getName]]} {
       set kind "port input buffers"
     } elseif {[[$sink getMaster] isSequential]} {
       set kind "D pins in $module"
