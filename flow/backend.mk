@@ -47,10 +47,11 @@ $(1)/6_final.hash: $(1)/5_4_eco.odb $(2) FORCE
 	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/finish.tcl)
 $(1)/6_final.odb: $(1)/6_final.hash
 	$$(call run_stage,6_final,$$(OPENROAD) flow/finish.tcl)
+# written with the database, so later stages depend on the database itself
 $(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.odb
 
-$(1)/6_final.gds: $(1)/6_final.def flow/stream.py $(3)
-	$$(call run_stage,6_stream,$$(KLAYOUT) -rd design=$$(DESIGN) -rd def_file=$$< \
+$(1)/6_final.gds: $(1)/6_final.odb flow/stream.py $(3)
+	$$(call run_stage,6_stream,$$(KLAYOUT) -rd design=$$(DESIGN) -rd def_file=$$(@D)/6_final.def \
 	  -rd lef_files="$$(KIT_LEFS) $$(filter %.lef,$(3))" -rd gds_files="$$(KIT_GDS)" \
 	  -rd block_gds="$$(filter %.gds,$(3))" -rd black_boxes="fakeram.*" \
 	  -rd tech_file=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out_file=$$@ -r flow/stream.py)
@@ -60,7 +61,7 @@ $(1)/final.png: $(1)/6_final.gds flow/picture.py
 	  -rd out_file=$$@ -r flow/picture.py)
 
 # timing after routing, one mode a session
-$(1)/6_final_%.timing: $(1)/6_final.spef constraints/$(notdir $(1)).sdc flow/final_report.tcl $(2)
+$(1)/6_final_%.timing: $(1)/6_final.odb constraints/$(notdir $(1)).sdc flow/final_report.tcl $(2)
 	$$(call run_stage,6_report_$$*,env SIGNOFF_MODE=$$* $$(OPENROAD) flow/final_report.tcl)
 endef
 
