@@ -260,29 +260,30 @@ is therefore not lower than the previous tree's, whose port registers were
 clocked at 573 ps on average, but no register is now behind the tiles'
 registers by more than the delay stage's resolution.
 
-The balance holds on the estimates that it reads and not after routing.
-Mean arrival of clk in run r11, late at SS and early at FF, in ps:
+The balance holds on the estimates that it reads, and moves once the wires
+are extracted. Mean arrival of clk in run r11, late at SS and early at FF,
+in ps:
 
 ============= ============ ============ ============ ============
 group         SS, tree     SS, final    FF, tree     FF, final
 ============= ============ ============ ============ ============
-tile pins     390          214          236          115
-SRAM pins     601          423          348          226
-port regs     640          484          376          269
-band          642          492          364          267
-centre        693          603          393          333
-core          644          562          361          310
+tile pins     390          315          236          187
+SRAM pins     601          593          348          347
+port regs     640          611          376          362
+band          642          630          364          362
+centre        693          652          393          369
+core          644          600          361          337
 ============= ============ ============ ============ ============
 
 "Tree" is the clock tree stage, on global-route estimates, and "final" the
-extracted final database; a tile's registers come 250.4 ps (SS) and 133.4 ps
-(FF) after its pin. Extraction gives the clock wires about 0.6 of the
-capacitance and 0.7 of the resistance per um that the estimates use, so the
-H-tree, which is mostly wire, came out 45% faster, while the delay lines,
-which are buffers, kept their delay. The tiles' registers then lead the
-core's by about 100 ps at SS. The balance must therefore be calibrated to the
-extracted wires, or finished on the extracted database by threshold-voltage
-swaps of the H-tree and the delay lines, which keep every wire (run r11).
+extracted final database. A tile's registers come 250.4 ps (SS) and
+133.4 ps (FF) after its pin, so at the final database they lead the core's
+by 35 ps and the port registers' by 46 ps at SS. Extraction gives the
+H-tree's long nets about 0.6 of the capacitance and 0.7 of the resistance
+per um that the estimates use, so the H-tree, which is mostly wire, came out
+19% faster, while the delay lines, which are buffers, kept their delay. The
+balance must therefore be calibrated to the extracted wires, or finished on
+the extracted database by threshold-voltage swaps, which keep every wire.
 
 The flat check's skew bar is derived from this structure. Registers that
 share a group lie within the port-register bar of 50 ps of each other, and

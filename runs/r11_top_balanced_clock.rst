@@ -13,17 +13,19 @@ stage          setup SS    TNS SS      hold FF     hold SS
 ============== =========== =========== =========== ===========
 clock tree     -107.8 ps   -415.3 ps   -2.4 ps     +8.6 ps
 global route   -54.9 ps    -230.3 ps   -5.1 ps     -4.5 ps
-routed         -28.8 ps    -65.4 ps    -47.2 ps    -69.1 ps
-ECO            -23.9 ps    -23.9 ps    -47.2 ps    -69.1 ps
-final (flow)   -9.7 ps     -9.7 ps     -47.2 ps    -69.1 ps
+final (flow)   +12.2 ps    0.0 ps      -26.3 ps    -24.7 ps
 ============== =========== =========== =========== ===========
 
 The setup figures before routing include the flow's own scan_in paths,
-whose input delay of half a period applies to the 1 ns flow mode only; the
-final figure is the exchange request. Global routing left no overflow
-(6.6% of the tracks used, M2 10.6%, M7 5.5%). Detailed routing took 91
-minutes and 22.3 GB on 10 threads and left 6 markers, shorts and spacing
-between VDD and tile pin wires on M5 (see below).
+whose input delay of half a period applies to the 1 ns flow mode only. Global
+routing left no overflow (6.6% of the tracks used, M2 10.6%, M7 5.5%).
+Detailed routing took 91 minutes and 22.3 GB on 10 threads and left 6
+markers, shorts and spacing between VDD and tile pin wires on M5 (see
+below). The ECO stage swapped 14 cells to SLVT on the reset fan-out into
+register_file. Setup is met at SS in both modes. Hold misses at SS and FF
+on the stream inputs and the band's short paths (s_axis_tdata[5] into
+ingress/in_data[5], -26.3 ps at FF; ingress/in_flag into write_data,
+-24.7 ps at SS), about 30 endpoints, in both modes.
 
 Hold buffers after each stage, by the pin that their chain ends on
 (``make top-hold-buffers``):
@@ -47,37 +49,27 @@ inputs take the shift paths between flops on different leaves, whose delay
 lines differ. No path from a tile into the top needed one at these stages.
 
 The balance held at the clock tree stage, on global-route estimates, and
-fell apart after routing. Mean arrival at SS (late) by group, in ps:
+moved once extracted. Mean arrival at SS (late) by group, in ps:
 
 ============= ==================== ===================
 group         clock tree stage     final, extracted
 ============= ==================== ===================
-tile pins     390 (registers 640)  214 (registers 464)
-SRAM pins     601                  423
-port regs     640                  484
-band          642                  492
-centre        693                  603
-core          644                  562
+tile pins     390 (registers 640)  315 (registers 565)
+SRAM pins     601                  593
+port regs     640                  611
+band          642                  630
+centre        693                  652
+core          644                  600
 ============= ==================== ===================
 
-Extraction gives the clock wires far less delay than either estimate. The
-drive net of the west half's H-tree, 139 um, extracts to 13.6 fF and at
-most 1,821 ohm, where the M5 estimate gives 23.9 fF and 2,683 ohm. The
-tiles' H-tree is mostly wire and came 45% earlier, while the delay lines are
-buffers with almost no wire and kept their delay, so the tiles' registers
-ended about 100 ps ahead of the core's and 140 ps ahead of the centre's.
-Hold then misses from the band into the core (egress/word into
-ingress/partner, -69.1 ps at SS) and into register_file, and the exchange
-request lost the centre's lead:
-
-::
-
-   clock: tiles 16 205.0 213.6 229.8 110.6 115.0 123.7
-   clock: centre 497 559.2 602.5 633.0 308.4 333.1 351.9
-   clock: core 1588 505.3 561.9 587.1 279.3 309.7 330.0
-
-   6_final_func SS -9.7 -9.7 -69.1 -708.0
-   6_final_func FF 117.5 0.0 -47.2 -2121.2
+The tiles' H-tree is mostly wire and came 19% earlier than estimated, while
+the delay lines are buffers with almost no wire and kept their delay, so the
+tiles' registers now lead the top's by 35 ps (core) to 87 ps (centre) at SS,
+and by 17 to 48 ps at FF. The drive net of the west half's H-tree, 139 um,
+extracts to 13.6 fF and at most 1,821 ohm, where the M5 estimate gives
+23.9 fF and 2,683 ohm. The port registers spread from 576 to 647 ps at SS,
+and the hold misses above sit on that spread. The centre's lead over the
+core stayed at 52 ps, and the exchange request meets setup.
 
 The six router markers sat where the top's M5 straps in the channels run on
 past their last via to the M6 strap at a row of tiles' south edge, on the
@@ -86,15 +78,16 @@ same track as a tile pin. ``flow/eco_grid.tcl`` cut five strap ends back to
 tiles' escaped instance names left in 42 clock buffer and net names, on
 which the first extraction's SPEF failed to read (STA-1670).
 
-Next: balance on delays that match extraction, either by calibrating the
-clock wire estimate against the extracted wires (about 0.6 of the
-capacitance and 0.7 of the resistance per um) or by a last balance on the
-extracted database with threshold-voltage swaps, which keep every wire. A
-trial of the second on this final database, in a scratch session and not
-applied, swapped the 26 buffers of the trunk and the tiles' H-tree to RVT and
-the 606 delay stages of the centre and the core to SLVT. Mean late arrival
-at SS then read 511 ps at the tiles' registers (with their 250 ps), 501 ps at
-the port registers, 509 ps in the band, 556 ps in the core and 582 ps in the
-centre: the core's gap to the tiles fell from 98 to 45 ps, at FF from 82 to
-48 ps. The rest needs the core's own tree buffers swapped too, or a new
-balance.
+The first final database of this run read very different figures (hold
+-69.1 ps at SS, tile pins at 214 ps): the trunk and the delay stages had the
+names of the nets that they drive (clk_band_root as both), and the SPEF's
+parasitics of those nets did not reach them. The same clash stopped the first
+sign-off run in Yosys. The mending step now renames 975 such nets apart from
+their drivers before extraction, and the figures above come from the database
+after it.
+
+Next: balance on delays that match extraction, by calibrating the clock wire
+estimate against the extracted wires (about 0.6 of the capacitance and 0.7
+of the resistance per um on the H-tree's nets) or by a last balance on the
+extracted database with threshold-voltage swaps, which keep every wire; and
+hold buffers on the routed database for the stream inputs (ECO_HOLD=1).
