@@ -19,6 +19,8 @@ r06 top first full pass       baddeck_fec sign-off     -83.4    -371.0    -33.9 
 r07 tile, grant in the centre fec_tile    sign-off     +20.9    0.0       +2.8      0          0 / 0        not kept    283        5,492 um2, 61.9%
 r08 top on the frozen RTL     baddeck_fec sign-off     -15.8    -16.7     -21.8     0          0 / 2,517    3,197+1,395 573, 705   5,064 um2, 63.5% [1]_
 r09 tile, hold margin 16 ps   fec_tile    sign-off     +12.5    0.0       +9.9      0          0 / 0        3,647+52    281        5,652 um2, 63.7%
+r10 top, clock by groups      baddeck_fec global route -34.7    -204.6    -28.8     0          not run      3,442+584   n/a        stopped in routing [1]_
+r11 top, balanced on routes   baddeck_fec sign-off     +12.2    0.0       -26.3     0          6 / 0        3,287+249   611, 683   5,183 um2, 63.5% [1]_
 === ========================= =========== ============ ======== ========= ========= ========== ============ =========== ========== ====================
 
 Hold is the worst hold slack at FF. DRC gives the router's markers, then the
@@ -26,8 +28,10 @@ markers of the sign-off deck in classes beyond a stock block's (r08: M6.W.2
 2,160 and V7.M7.EN.1 357); 0 means that the deck's check passed. Hold buffers
 are those that the clock tree stage and the global route stage added. The
 clock column gives the mean arrival of clk at the level's registers at SS,
-from sign-off's clock report, and at the top also the latest arrival at any
-register, tiles' registers included, from the flat check. "not kept" marks a
+from sign-off's clock report (r11: the port registers, from the flow's final
+report), and at the top also the latest arrival at any register, tiles'
+registers included, from the flat check. r11's slack is the flow's final
+report; its router markers were mended in the ECO stage. "not kept" marks a
 figure whose log was overwritten by a later run.
 
 .. [1] Top utilization counts the sixteen tiles and three SRAMs as macros.
