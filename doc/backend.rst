@@ -139,28 +139,26 @@ each iteration there takes seconds. The tile's repair is unbounded.
 Measured
 --------
 
-The figures come from the flow on the frozen RTL (runs r07 and r08). Slack is
+The figures come from the flow on the frozen RTL (runs r09 and r11). Slack is
 in ps after extraction, worst and total, in func mode. The shift mode has the
 same hold figures and no setup miss.
 
 ========================= ==================== ====================
 figure                    fec_tile             baddeck_fec
 ========================= ==================== ====================
-cells before fill         40,286               56,336
-cell area                 5,523 um2            5,064 um2
-utilization               61.9%                63.5% (with macros)
-hold buffers (tree, grt)  1,402 and 110        3,197 and 1,395
+cells before fill         42,473               56,088
+cell area                 5,683 um2            5,183 um2
+utilization               63.7%                63.5% (with macros)
+hold buffers (tree, grt)  3,647 and 52         3,287 and 249
 overflow at global route  0                    0
-router markers            0                    0
-setup at SS, routed       -4.1, -4.1           -33.2, -279.9
-setup at SS, after ECO    +20.1, 0.0           -15.8, -18.0
-hold at FF                +2.8, 0.0            -21.8, -220.0
-detailed routing          35 min, 14.1 GB      67 min, 22.3 GB
-global routing stage      8 min, 1.8 GB        23 min, 3.5 GB
+router markers            0                    6, mended by the ECO
+setup at SS, final        +12.5, 0.0           +12.2, 0.0
+hold at FF, final         +9.9, 0.0            -26.3, -210.5
+detailed routing          54 min, 13.1 GB      91 min, 22.3 GB
+global routing stage      8 min, 1.8 GB        7 min, 3.7 GB
 ========================= ==================== ====================
 
-The tile meets timing after the ECO. The top's last setup miss is the
-exchange request into a centre register, and its hold misses run from the
-tiles into egress: the top's register tree is clocked about
-140 ps after the tiles' own registers at FF, which the tree builder's
-balance against the tiles' view insertion does not remove.
+Both levels meet setup. The top's hold misses run into the stream input
+registers and along short paths in the north band, whose clocks came out
+behind the tiles' registers once the wires were extracted (floorplan
+document, Clocking).
