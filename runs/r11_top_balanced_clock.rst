@@ -91,3 +91,17 @@ estimate against the extracted wires (about 0.6 of the capacitance and 0.7
 of the resistance per um on the H-tree's nets) or by a last balance on the
 extracted database with threshold-voltage swaps, which keep every wire; and
 hold buffers on the routed database for the stream inputs (ECO_HOLD=1).
+
+Sign-off (build/signoff/baddeck_fec.r11, every check but drc, which ran on
+its own in build/signoff/baddeck_fec.r11_drc): function, equivalence,
+gate-level simulation, crossings, LVS, placement, grid connectivity, power,
+macros, corners and constraints pass; setup passes at every corner. It fails
+on hold (-25.3 ps at FF, -24.7 ps at SS, -23.1 ps at TT), port skew at SS
+(61.6 ps on two scan chain heads in the centre), data slew at SS (3 pins,
+347.3 ps) and static IR drop: 11.6% on VDD at (337.2, 270.8) um and 3.6% on
+VSS, against 1.78% in r08. The drop sits in the horizontal channels between
+tile rows, whose short M5 straps now reach the grid only where an M6 strap
+crosses the channel, and the grid generator removed those vias next to the
+tiles. The grid's DRC is clean. The routing check had not finished when this
+record was written. The drc-only run passed every rule beyond a stock
+block's, on 527 of the die's 2,632 windows.
