@@ -148,7 +148,11 @@ deck's limit of 640 nm for M6 (M6.W.2), and puts V7 cuts at the edge of a
 54 nm M7 pad (V7.M7.EN.1). The via arrays from M5 to M8 use a cut pitch of
 0.078 um and those between M8 and M9 one of 0.114 um, because the kit's
 defaults break the cut spacing rules. The M6 and M7 straps cover 5.3% and
-10.1% of those layers, which the top's signal routing can spare.
+10.1% of those layers, which the top's signal routing can spare. The
+horizontal channels between tile rows are short of supply with this grid:
+their M5 straps reach it only where an M6 strap crosses the channel, and
+the grid generator drops those vias next to the tiles, so run r11's static
+drop reached 11.6% on VDD there. The channels need M6 straps of their own.
 Bumps are 50 um apart for each rail, VSS offset by 25 um in x and y
 from VDD, with 16 um pads. The grid stage writes one feed point on every M9
 strap of the bump's rail under each pad, at the pad's centre, into
