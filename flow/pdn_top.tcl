@@ -20,6 +20,50 @@ add_pdn_stripe -grid core -layer M5 -width $top_strap_width -spacing [expr {$top
   -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$top_strap_pitch / 2 - $m6_width}] \
   -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}]
+
+# The M6 straps fall where they may in the channels, and in the channel under
+# the top tile row both VDD straps land on its edges, so its M5 straps there had
+# no via up. Every channel and the band's floor get their own VDD and VSS M6
+# pair, centred between two straps of the regular set.
+set block [ord::get_db_block]
+set core_bottom [expr {[[$block getCoreArea] yMin] / 1000.0}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list $tile $sram]} {
+    set box [$inst getBBox]
+    dict set rows [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]
+  }
+}
+set row_bottoms [lsort -real [dict keys $rows]]
+set pair_separation 1.8
+set half_pitch [expr {$top_strap_pitch / 2}]
+foreach lower [lrange $row_bottoms 0 end-1] upper [lrange $row_bottoms 1 end] {
+  set centre [expr {([dict get $rows $lower] + $upper) / 2}]
+  set gap [expr {$core_bottom + $half_pitch * round(($centre - $core_bottom) / $half_pitch)}]
+  add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$pair_separation - $m6_width}] \
+    -pitch $top_strap_pitch -offset [expr {$gap - $pair_separation / 2 - $core_bottom}] -number_of_straps 1
+}
+
+# Rails in the gaps between the srams are fed from one side only, and the
+# regular set leaves a VDD strap up to 7 um from their cells. Each gap gets a
+# VDD strap at every midpoint of the regular set.
+set core_left [expr {[[$block getCoreArea] xMin] / 1000.0}]
+set sram_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram} {
+    lappend sram_edges [list [expr {[[$inst getBBox] xMin] / 1000.0}] [expr {[[$inst getBBox] xMax] / 1000.0}]]
+  }
+}
+set sram_edges [lsort -real -index 0 $sram_edges]
+foreach left [lrange $sram_edges 0 end-1] right [lrange $sram_edges 1 end] {
+  set first [expr {ceil(([lindex $left 1] + $macro_halo - $core_left) / $half_pitch)}]
+  set last [expr {floor(([lindex $right 0] - $macro_halo - $core_left) / $half_pitch)}]
+  if {$last >= $first} {
+    add_pdn_stripe -grid core -layer M5 -nets VDD -width $top_strap_width -pitch $half_pitch \
+      -offset [expr {$first * $half_pitch}] -number_of_straps [expr {int($last - $first) + 1}]
+  }
+}
+
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$top_strap_pitch / 2 - $m7_width}] \
   -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
