@@ -66,7 +66,7 @@ $(1)/6_final_%.timing: $(1)/6_final.odb constraints/$(notdir $(1)).sdc flow/fina
 endef
 
 $(eval $(call backend_stages,$(TILE_OUT),,))
-$(eval $(call backend_stages,$(TOP_OUT),$(TILE_FINAL_VIEWS) flow/clock_top.tcl flow/clock_report.tcl,$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_FINAL)/$(TILE).lef $(TILE_OUT)/6_final.gds,flow/eco_grid.tcl flow/eco_hold.tcl))
+$(eval $(call backend_stages,$(TOP_OUT),$(TILE_FINAL_VIEWS) flow/clock_top.tcl flow/scan_heads.tcl flow/clock_report.tcl,$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_FINAL)/$(TILE).lef $(TILE_OUT)/6_final.gds,flow/eco_grid.tcl flow/eco_hold.tcl))
 
 # views of the final tile, one corner a session
 $(TILE_FINAL)/views.hash: $(TILE_OUT)/6_final.odb $(TILE_OUT)/6_final.spef FORCE

@@ -33,6 +33,8 @@ proc clock_chain {name points input_net {master ""}} {
   return $input_net
 }
 
+source flow/scan_heads.tcl
+
 # sink groups
 # Tiles, the stream port registers along the north edge, the rest of the
 # north band with the SRAMs, the exchange centre, and the core logic in the
@@ -253,12 +255,15 @@ set sram_pins {}
 # clock pin, as its timing view gives it. The exchange centre is clocked
 # later by centre_lead, which the request path from the tiles' output
 # registers takes and the centre's short paths back to the tiles can give.
+# Run r11 met setup on that request by 12 ps with the centre 87 ps behind the
+# tiles' registers once extracted, and its paths out of the centre had 136 ps
+# to spare.
 # The target is the later of the tiles' registers and the given percentile of
 # the register leaves, and leaves later than it are left as they are.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set stage_delay 24.0
-set centre_lead 50.0
+set centre_lead 85.0
 set sram_lag 40.0
 set target_percentile 0.97
 
@@ -270,6 +275,12 @@ proc tile_insertion {role} {
 }
 set tile_late [dict get [tile_insertion slow] late_mean_ps]
 set offsets [dict create tiles [expr {-$tile_late}] srams [expr {-$sram_lag}] ports 0.0 band 0.0 centre $centre_lead core 0.0]
+
+# Extraction clocks every group earlier than the global-route estimate, and
+# the wire-heavy H-tree most. These are the mean differences by group at SS
+# in run r11, where the same tree was balanced on the estimate alone and its
+# tiles' registers came out 35 to 87 ps ahead of the top's.
+set estimate_excess [dict create tiles 73.0 srams 16.8 ports 26.0 band 13.9 centre 34.6 core 49.8]
 
 # sinks on a net that also feeds buffers get a leaf buffer of their own
 proc split_mixed_nets {root} {
@@ -397,7 +408,7 @@ for {set round 0} {$round < 4} {incr round} {
   foreach leaf $leaves {
     lassign $leaf group net driver
     set arrival [leaf_arrival $net]
-    lappend normalised [expr {$arrival - [dict get $offsets $group]}]
+    lappend normalised [expr {$arrival - [dict get $estimate_excess $group] - [dict get $offsets $group]}]
   }
   if {$round == 0} {
     set sorted [lsort -real $normalised]
@@ -462,8 +473,24 @@ report_clock_groups $reports/5_1_cts_clock.txt
 grt::clear_route_guides
 estimate_parasitics -placement
 
+# For this stage's repairs the H-tree is derated by 0.85, on top of the
+# constraints' own derates, which brings its excess over extraction in run
+# r11 (73 ps at the tiles' pins) down to the registers' mean (37 ps). Without
+# it, hold from the tiles into the top reads 36 ps too good.
+set h_tree_cells [get_cells clk_tiles_*]
+set h_tree_nets [get_nets clk_tiles_*]
+foreach {side derate} {early 0.95 late 1.05} {
+  set_timing_derate -$side -cell_delay [expr {0.85 * $derate}] $h_tree_cells
+  set_timing_derate -$side -net_delay [expr {0.85 * $derate}] $h_tree_nets
+}
+
+# Leaves of one group moved apart by up to 40 ps from estimate to extraction
+# in run r11, and the later stages repair on the estimate, so hold is
+# repaired here with a wider margin.
+set hold_margin 25.0
+
 # long data wires
 # With the stock margins the centre's long nets left 29 pins above the 320 ps
-# slew limit after detailed routing, so they are buffered here, before
-# routing, against a limit a fifth lower.
-repair_design -slew_margin 20 -cap_margin 20
+# slew limit after detailed routing, and 3 at a margin of 20%, so they are
+# buffered here, before routing, against a limit 30% lower.
+repair_design -slew_margin 30 -cap_margin 30
