@@ -110,6 +110,45 @@ foreach inst $macros {
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
 
+# rows under the srams
+# The core grid leaves out the rail on the edge of an sram's halo, and that
+# rail also feeds the row just below the halo, whose cells then drew their
+# current along M1 and M2 alone (3.6% drop on VSS in run r11). That row
+# stops at the sram as the rows within the halo do.
+set row_span [expr {round($row_height * 1000)}]
+foreach inst $macros {
+  if {[$inst getMaster] ne $sram_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - $margin}]
+  set right [expr {[$box xMax] + $margin}]
+  set low [expr {[$box yMin] - $margin - $row_span}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $low || [$row_box yMin] >= $low + $row_span
+      || [$row_box xMax] <= $left || [$row_box xMin] >= $right} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    lassign [$row getOrigin] x y
+    set end [$row_box xMax]
+    odb::dbRow_destroy $row
+    set sites [expr {($left - $x) / $step}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orientation HORIZONTAL $sites $step
+    }
+    set start [expr {$x + $step * (($right - $x + $step - 1) / $step)}]
+    set sites [expr {($end - $start) / $step}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $start $y $orientation HORIZONTAL $sites $step
+    }
+  }
+}
+
 # pins
 # Every port takes its edge, layer and place from the top's pin file.
 suppress_message PPL 70

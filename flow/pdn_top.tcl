@@ -92,20 +92,6 @@ add_pdn_connect -grid srams -layers {M5 M6} -cut_pitch {0.078 0.078}
 pdngen
 check_supply
 
-# The rail on the edge of an sram's halo is left out of the core grid, and
-# with it the row below the halo, whose cells were fed along M1 and M2 alone
-# (3.6% drop on VSS at the band's floor in run r11). No cell is placed there.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram} {
-    set box [$inst getBBox]
-    set halo [expr {round($macro_halo * 1000)}]
-    set row [expr {round($row_height * 1000)}]
-    set core_floor [[$block getCoreArea] yMin]
-    set low [expr {$core_floor + $row * (([$box yMin] - $halo - $core_floor) / $row - 1)}]
-    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] $low [expr {[$box xMax] + $halo}] [$box yMin]
-  }
-}
-
 # feed points for drop analysis: on every M9 strap of a rail that passes under
 # one of its bumps' pads, at the pad's centre row
 set block [ord::get_db_block]
