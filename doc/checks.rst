@@ -191,7 +191,10 @@ tile's final netlist is placed in each of the sixteen instances, and each net
 that crosses a tile pin gets the wires of both levels, joined at the pin.
 OpenSTA then reads the top's SDC in one mode and at one corner a session, and
 measures setup and hold and the clock arrival at every register and SRAM
-clock pin, those inside the tiles included. Paths at the SRAMs are estimates,
+clock pin, those inside the tiles included. Skew is the spread of those
+arrivals once the exchange centre's lead and the SRAMs' lag, read from
+``flow/clock_top.tcl``, are taken off, and the spread with them is reported
+beside it. Paths at the SRAMs are estimates,
 because the SRAM has only a typical view. Insertion delay is reported without
 a bar, because every port budget counts from the mean clock arrival. In shift
 mode the clock gates pass no edge in OpenSTA, so the tree is measured in func

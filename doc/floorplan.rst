@@ -134,9 +134,13 @@ layer  use             width        pitch      connects to
 ====== =============== ============ ========== ====================================
 M1, M2 rails           0.018 um     row        each other and M5
 M5     straps          0.12 um      10.8 um    M6 (band, channels, strip)
+M5     SRAM gap straps 0.12 um      5.4 um     M6, VDD only, between the SRAMs
 M5     tile pins       0.12 um      2.976 um   M6
 M5     SRAM straps     0.12 um      2.976 um   SRAM M4 pins and M6
 M6     straps          0.288 um     10.8 um    M5 and M7, over the whole die
+M6     channel pairs   0.288 um     1.8 um     M5 and M7, one VDD and one VSS
+                                               in each gap between tile rows
+                                               and at the band's floor
 M7     straps          0.544 um     10.8 um    M6 and M8, over the whole die
 M8     mesh            1.6 um       10 um      M7 and M9
 M9     mesh, pins      1.6 um       10 um      M8
@@ -148,11 +152,19 @@ deck's limit of 640 nm for M6 (M6.W.2), and puts V7 cuts at the edge of a
 54 nm M7 pad (V7.M7.EN.1). The via arrays from M5 to M8 use a cut pitch of
 0.078 um and those between M8 and M9 one of 0.114 um, because the kit's
 defaults break the cut spacing rules. The M6 and M7 straps cover 5.3% and
-10.1% of those layers, which the top's signal routing can spare. The
-horizontal channels between tile rows are short of supply with this grid:
-their M5 straps reach it only where an M6 strap crosses the channel, and
-the grid generator drops those vias next to the tiles, so run r11's static
-drop reached 11.6% on VDD there. The channels need M6 straps of their own.
+10.1% of those layers, which the top's signal routing can spare.
+
+The horizontal channels' M5 straps reach the grid only through the M6 straps
+that cross the channel. The regular M6 set falls where it may, and in the
+channel under the top row of tiles both VDD straps lie on the channel's
+edges, so run r11 had no VDD via there and read 11.6% of static drop on VDD.
+Every gap between tile rows, and the band's floor, therefore gets its own
+VDD and VSS M6 pair, centred between two straps of the regular set. The
+rails in the gap between the first two SRAMs are fed from one side only
+and get VDD M5 straps at the midpoints of the regular set. The core grid
+leaves out the rail on the edge of an SRAM's halo, which feeds the row below
+the halo too, so that row stops at the SRAM's halo as the rows within it do
+(r11 read 3.6% on VSS at a cell there).
 Bumps are 50 um apart for each rail, VSS offset by 25 um in x and y
 from VDD, with 16 um pads. The grid stage writes one feed point on every M9
 strap of the bump's rail under each pad, at the pad's centre, into
@@ -235,15 +247,16 @@ floorplan's geometry:
 
 The tiles set the arrival. A tile's registers are reached the tile's own
 insertion after its clock pin, 250.4 ps at SS and 133.4 ps at FF (mean late
-and early arrival, from the tile's views), and the H-tree reaches the pins
-at about 390 ps at SS, so the tiles' registers are clocked at about 640 ps.
-Every leaf of the register groups is delayed to that arrival, except that
-the exchange centre is clocked 50 ps later and the SRAMs 40 ps earlier:
+and early arrival, from the tile's views). Every leaf of the register groups
+is delayed to the tiles' registers, except that the exchange centre is
+clocked 85 ps later and the SRAMs 40 ps earlier:
 
 * The centre's lead gives the exchange request, which runs from a tile's
   output register across the die and through the arbiters within one cycle,
-  time that the centre's registers return on their short paths back to the
-  tiles (the grant and the message, within the tiles' 60% input budget).
+  time that the centre's registers return on their paths back to the tiles
+  and to the band. Run r11 met the request by 12.2 ps at SS with the centre
+  87 ps behind the tiles' registers once extracted, while the paths out of
+  the centre had 136 ps to spare, so the lead is set to 85 ps.
 * Each SRAM input needs 50 ps of hold, while its read path has over 300 ps
   to spare, so the SRAMs are clocked ahead of the registers that feed them.
 
@@ -257,16 +270,37 @@ which is why every leaf has its own line. The SRAMs' clock pins are taken off
 the tree before it is built, because the tree builder would put them on the
 tiles' macro tree.
 
-The insertion is set by the tiles, about 390 ps of H-tree over up to 480 um
-from the clk pin and 250 ps inside the tile, and not by the register trees,
-which reach their leaves at 450 to 610 ps at SS before the delay lines. It
-is therefore not lower than the previous tree's, whose port registers were
-clocked at 573 ps on average, but no register is now behind the tiles'
-registers by more than the delay stage's resolution.
+The global-route estimate is slower than extraction, and not by one factor:
+in run r11 the H-tree, which is mostly wire, reached the tile pins 73 ps
+earlier once extracted, the register groups 14 to 50 ps earlier, and the
+band's trunk no earlier at all. No scaling of the layers' resistance and
+capacitance matched every group at once (tried on r11's global route with
+0.68 of the resistance and 0.57 of the capacitance, on M2 to M7, on M4 and
+M5, and on M6 and M7). The balance therefore subtracts from each leaf's
+estimate its group's mean excess in r11:
 
-The balance holds on the estimates that it reads, and moves once the wires
-are extracted. Mean arrival of clk in run r11, late at SS and early at FF,
-in ps:
+============= ============
+group         excess, ps
+============= ============
+tile pins     73.0
+SRAM pins     16.8
+port regs     26.0
+band          13.9
+centre        34.6
+core          49.8
+============= ============
+
+For the repairs of the tree stage, the H-tree's cells and nets are derated
+by 0.85 on top of the constraints' derates, which brings the tile pins'
+excess down to the register groups' mean of 37 ps (checked on r11's global
+route). Without it, hold from the tiles into the top's registers would read
+36 ps better than extracted. The later stages repair on the plain estimate,
+and leaves of one group moved apart by up to 40 ps once extracted in r11,
+so the tree stage repairs hold with a margin of 25 ps, against 8 ps at the
+later stages.
+
+In run r11, balanced on the estimate alone, the extracted clock reached the
+groups as below (mean late arrival at SS and early arrival at FF, in ps):
 
 ============= ============ ============ ============ ============
 group         SS, tree     SS, final    FF, tree     FF, final
@@ -281,18 +315,16 @@ core          644          600          361          337
 
 "Tree" is the clock tree stage, on global-route estimates, and "final" the
 extracted final database. A tile's registers come 250.4 ps (SS) and
-133.4 ps (FF) after its pin, so at the final database they lead the core's
-by 35 ps and the port registers' by 46 ps at SS. Extraction gives the
-H-tree's long nets about 0.6 of the capacitance and 0.7 of the resistance
-per um that the estimates use, so the H-tree, which is mostly wire, came out
-19% faster, while the delay lines, which are buffers, kept their delay. The
-balance must therefore be calibrated to the extracted wires, or finished on
-the extracted database by threshold-voltage swaps, which keep every wire.
+133.4 ps (FF) after its pin, so in r11 they led the core's registers by
+35 ps and the port registers by 46 ps at SS. The figures of the corrected
+balance are in the run record of r12.
 
 The flat check's skew bar is derived from this structure. Registers that
 share a group lie within the port-register bar of 50 ps of each other, and
-the centre stands 50 ps behind the rest, so the spread of clk over every
-register of the die, the tiles' included, is at most 100 ps.
+the groups are brought to one arrival within a delay stage, so that every
+register of the die, the tiles' included, lies within 100 ps, a tenth of the
+period, once the centre's 85 ps lead and the SRAMs' 40 ps lag are taken off
+their arrivals. The check takes both offsets from ``flow/clock_top.tcl``.
 
 Scan
 ----
@@ -307,6 +339,13 @@ after global placement:
 * top: chains 0 to 7 each over an eighth of the clk flops by x, then through
   the four chains of tile 2j and of tile 2j + 1, to scan_out[j]; chain 8 over
   the pclk flops.
+
+A flop on a scan_in port is a port register, which must lie within 50 ps of
+the others, and the exchange centre is clocked 85 ps later. A chain that
+would begin in the centre therefore begins on its first later flop outside
+the centre, of the same edge and in no synchronizer, which is moved to the
+chain's head at the clock tree stage (``flow/scan_heads.tcl``). Five of the
+nine chains are changed so, and each keeps its length.
 
 SDFH has only QN, so data inverts at every stage. Falling-edge flops lead a
 chain. The first stage of a synchronizer, a flop fed by a flop of the other

@@ -287,7 +287,19 @@ foreach instance $srams {
     }
   }
 }
+# The exchange centre is clocked centre_lead after the other registers and
+# the SRAMs sram_lag before them, by design, so skew is taken on arrivals
+# less those offsets, as the clock tree script sets them.
+set clock_script [open flow/clock_top.tcl]
+set clock_text [read $clock_script]
+close $clock_script
+foreach name {centre_lead sram_lag} {
+  if {![regexp "\nset $name (\[0-9.\]+)" $clock_text -> intended($name)]} {
+    stop "flow/clock_top.tcl sets no $name"
+  }
+}
 set arrivals {}
+set raw_arrivals {}
 set unclocked 0
 foreach pin $sinks {
   set arrival [get_property $pin arrival_max_rise]
@@ -295,7 +307,14 @@ foreach pin $sinks {
     incr unclocked
     continue
   }
-  lappend arrivals [list [get_full_name $pin] $arrival]
+  set name [get_full_name $pin]
+  lappend raw_arrivals $arrival
+  if {[string match exchange_centre/* $name]} {
+    set arrival [expr {$arrival - $intended(centre_lead)}]
+  } elseif {[get_property [get_cells -of_objects $pin] ref_name] eq $sram} {
+    set arrival [expr {$arrival + $intended(sram_lag)}]
+  }
+  lappend arrivals [list $name $arrival]
 }
 if {![llength $arrivals]} {
   stop "clk reaches no sink"
@@ -312,10 +331,13 @@ set tile_sinks [llength [lsearch -all -index 0 $arrivals "tile\\\[*"]]
 # Skew is held to a tenth of the period. Insertion is only reported, because
 # every port budget counts from the mean arrival and so takes no part of it.
 set skew_bar 100.0
+set raw_arrivals [lsort -real $raw_arrivals]
 row "clk sinks" [llength $arrivals]
 row "clk sinks inside tiles" $tile_sinks
-row "clk insertion min (ps)" [format %.1f $earliest]
-row "clk insertion max (ps)" [format %.1f $latest]
+row "clk insertion min (ps)" [format %.1f [lindex $raw_arrivals 0]]
+row "clk insertion max (ps)" [format %.1f [lindex $raw_arrivals end]]
+row "clk spread with the centre's and SRAMs' offsets (ps)" [format %.1f [expr {[lindex $raw_arrivals end] - [lindex $raw_arrivals 0]}]]
+row "centre lead, SRAM lag (ps)" "$intended(centre_lead), $intended(sram_lag)"
 if {$corner eq "SS"} {
   row "clk skew (ps)" [format %.1f $skew] "<= $skew_bar" [expr {$skew <= $skew_bar ? "pass" : "FAIL"}]
   if {$skew > $skew_bar} {
