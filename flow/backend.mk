@@ -140,7 +140,7 @@ signoff-run: tile-final tile-final-views top-final top-final-views
 
 # the project's own checks on the final layout and the RTL, and their bad inputs
 .PHONY: checks checks-bad
-checks: tile-final-check top-final-check scan-tile scan-top flat-timing xprop exchange-latency workload-figures-rtl
+checks: tile-final-check top-final-check scan-tile scan-top flat-timing xprop exchange-latency workload-figures-rtl workload-figures-netlist
 checks-bad: flow-check-bad scan-bad flat-timing-bad flat-spef-bad xprop-bad exchange-latency-bad exchange-clear-bad workload-figures-bad
 
 # every part runs even when an earlier one fails
