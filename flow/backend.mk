@@ -35,8 +35,10 @@ $(1)/5_3_route.hash: $(1)/5_2_grt.odb $(2) FORCE
 $(1)/5_3_route.odb: $(1)/5_3_route.hash
 	$$(call run_stage,5_3_route,$$(OPENROAD) flow/route.tcl)
 
+# The top's mending step edits the routed database in place, so there the
+# stage hashes the route's own hash in place of the database.
 $(1)/5_4_eco.hash: $(1)/5_3_route.odb $(2) FORCE
-	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/extract.tcl flow/eco.tcl $(4) $$(SDC),$$(ECO_HOLD))
+	$$(call hash_inputs,$(if $(4),$(1)/5_3_route.hash,$(1)/5_3_route.odb) $(2) $$(BACKEND_COMMON) flow/extract.tcl flow/eco.tcl $(4) $$(SDC),$$(ECO_HOLD))
 $(1)/5_4_eco.odb: $(1)/5_4_eco.hash
 	$(if $(4),$$(call run_stage,5_4_eco_grid,$$(OPENROAD) flow/eco_grid.tcl))
 	$$(call run_stage,5_4_extract,$$(OPENROAD) flow/extract.tcl)
