@@ -4,11 +4,9 @@ Integration notes
 baddeck-fec is delivered as one hard macro, ``baddeck_fec``, of 556.308 x
 463.590 um on ASAP7. It contains sixteen copies of the hardened tile
 ``fec_tile`` and three fakeram7_256x256 SRAMs, which have no layout in the
-kit and only a typical Liberty view. The figures below come from run r08 of
-the top, built on run r07 of the tile, unless a table names another run. The
-current layout (run r11 of the top on run r09 of the tile) has a new clock
-tree, and the port, clock and power figures of these notes have not yet been
-remade on it. The top is not signed off (see Open items).
+kit and only a typical Liberty view. The figures below come from run r12 of
+the top, built on run r09 of the tile, unless a table names another run. The
+top is not signed off (see Open items).
 
 Views
 -----
@@ -87,20 +85,24 @@ Inside the macro 30 ps of setup and 10 ps of hold uncertainty are assumed on
 both clocks, so the chip's jitter and its skew against the DSP and the PCS
 must fit in them. The port budgets below count from the mean clock arrival
 at the top's registers, which the chip must balance against the registers of
-the DSP and the PCS. The mean comes from sign-off (run r08) with the SDC's
-BUFx2_ASAP7_75t_R driving the clock pin. The Liberty views give the range
-from the pin to the earliest and the latest sink in their
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+the DSP and the PCS. The mean below is that of the top's clk registers on
+the extracted final layout of run r12 (the flow's final clock report), and
+the Liberty views of r12 give the range from the pin to the earliest and the
+latest sink in their ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs (rising edge). The tiles' registers are clocked level with the top's
+(579 ps at SS and 329 ps at FF), and the exchange centre's 497 registers
+about 70 ps later at SS by design. The views' arcs leave out the SDC's 5%
+derates.
 
 ====== ====== ============== ===================
-clock  corner mean (r08)     Liberty min to max
+clock  corner mean (r12)     Liberty min to max
 ====== ====== ============== ===================
-clk    SS     572.5 ps       236.1 to 722.0 ps
-clk    TT     442.2 ps       191.3 to 558.2 ps
-clk    FF     368.2 ps       166.9 to 466.7 ps
-pclk   SS     165.8 ps       104.9 to 133.8 ps
-pclk   TT     120.5 ps       83.2 to 105.3 ps
-pclk   FF     95.7 ps        70.2 to 89.0 ps
+clk    SS     588.2 ps       468.4 to 627.9 ps
+clk    TT     not reported   371.6 to 495.7 ps
+clk    FF     336.4 ps       313.7 to 419.8 ps
+pclk   SS     not reported   2.8 to 190.6 ps
+pclk   TT     not reported   2.9 to 158.2 ps
+pclk   FF     not reported   3.1 to 141.9 ps
 ====== ====== ============== ===================
 
 Port budgets
@@ -161,7 +163,7 @@ offset by 25 um in x and y from VDD and 16 um pads. The drop analysis feeds
 each rail at the bumps over the macro. The static IR limit of 3% per rail is
 shared 0.5% to the tile and 2.5% to the top, so none of it is left for the
 chip's grid. The macro must be fed from bumps at that pitch directly over
-its M9 straps. On the current layouts the two drops add up to 1.90%.
+its M9 straps. On the current layouts the two drops add up to 1.57%.
 
 Power comes from the workload of the testbench on the final netlists at TT.
 The tile's activity is that of tile 0 in the same workload, and each tile
@@ -172,27 +174,32 @@ that sign-off adds. Figures that rest on the SRAMs are estimates.
 ============================================== =========== ==========
 part                                           power       run
 ============================================== =========== ==========
-fec_tile clock tree (buffers and clock gates)  2.60 mW     r07
-fec_tile registers                             2.96 mW     r07
-fec_tile logic                                 1.99 mW     r07
-fec_tile total                                 7.55 mW     r07
-16 tiles                                       120.72 mW   r07
-3 SRAMs, Liberty (estimate)                    8.67 mW     r08
-3 SRAMs, 6 mW each (estimate)                  18.00 mW    r08
-top clock tree (buffers and clock gates)       5.22 mW     r08
-top ingress                                    6.96 mW     r08
-top egress                                     2.17 mW     r08
-top exchange centre                            0.71 mW     r08
-top control, APB and frame buffer wrappers     0.84 mW     r08
-top repair, hold and port buffers              3.07 mW     r08
-baddeck_fec total (estimate)                   166.37 mW   r08
+fec_tile clock tree (buffers and clock gates)  2.60 mW     r09
+fec_tile registers                             2.95 mW     r09
+fec_tile logic                                 2.03 mW     r09
+fec_tile total                                 7.58 mW     r09
+16 tiles                                       121.29 mW   r09
+3 SRAMs, Liberty (estimate)                    8.63 mW     r12
+3 SRAMs, 6 mW each (estimate)                  18.00 mW    r12
+top clock tree (buffers and clock gates)       10.06 mW    r12
+top ingress                                    6.87 mW     r12
+top egress                                     2.16 mW     r12
+top exchange centre                            0.68 mW     r12
+top control and APB                            0.45 mW     r12
+top frame buffer wrappers                      0.36 mW     r12
+top repair, hold and port buffers              3.11 mW     r12
+baddeck_fec total (estimate)                   171.62 mW   r12
 ============================================== =========== ==========
+
+The top's clock tree takes twice its share of r08 (5.22 mW), because the
+delay lines that level the register groups with the tiles' registers are
+about 850 BUFx12 stages.
 
 ============ =========== =========== ======
 level        IR limit    measured    run
 ============ =========== =========== ======
-fec_tile     0.5%        0.12%       r07
-baddeck_fec  2.5%        1.78%       r08
+fec_tile     0.5%        0.14%       r09
+baddeck_fec  2.5%        1.43%       r12
 ============ =========== =========== ======
 
 Both drops are estimates, since the SRAMs' power is.
@@ -205,7 +212,7 @@ Test
 bypassed, so rst_n and presetn reach the logic directly, and every clock gate
 is open while scan_en is 1. Chains 0 to 7 each run through part of the top's
 clk flops and then the four chains of tiles 2j and 2j + 1. The lengths come
-from the scan shift simulation of run r08.
+from the scan shift simulation of run r12.
 
 ====== ====== ======== ============== ===========
 chain  clock  flops    of the top's   inverting
@@ -220,7 +227,7 @@ Liberty against flat timing
 
 The top's Liberty arcs at the stream and APB ports were compared with flat
 timing of the same ports (``make port-arcs``). The flat session reads the
-merged netlist and SPEF of runs r08 and r07 and times each port as
+merged netlist and SPEF of runs r12 and r09 and times each port as
 write_timing_model does: every port delay 0 from the edge at the clock pin,
 the SDC's derates and loads, no driver and no uncertainty. Setup and hold are
 the worst constraint at an input, and an output gives the view's one
@@ -230,51 +237,51 @@ clock-to-output, at 5 fF on ``m_axis_*`` and 10 fF elsewhere.
 ======================== ========= ========= ========= ========= =========
 ports                    check     SS view   SS flat   FF view   FF flat
 ======================== ========= ========= ========= ========= =========
-``s_axis_tdata``         setup     -100.4    -46.8     -171.8    -140.9
-``s_axis_tdata``         hold      454.3     488.0     294.3     316.8
-``s_axis_tuser``         setup     -90.2     -35.0     -168.7    -137.2
-``s_axis_tuser``         hold      451.8     483.2     291.1     310.9
-``s_axis_tvalid, tlast`` setup     -260.8    -219.3    -154.5    -127.4
-``s_axis_tvalid, tlast`` hold      416.0     447.2     255.7     275.8
-``m_axis_tdata``         latest    870.9     899.8     539.9     560.1
-``m_axis_tdata``         earliest  662.7     595.7     402.2     365.6
-``m_axis_tvalid, tlast`` latest    961.3     994.8     600.4     623.5
-``m_axis_tvalid, tlast`` earliest  827.5     757.1     503.0     455.0
-APB inputs               setup     285.4     309.9     158.1     173.1
-APB inputs               hold      38.2      48.5      43.8      50.3
-APB outputs              latest    398.2     392.1     239.4     238.6
-APB outputs              earliest  263.9     212.7     149.3     126.2
+``s_axis_tdata``         setup     -187.5    -149.7    -200.2    -176.8
+``s_axis_tdata``         hold      474.3     503.6     310.6     330.5
+``s_axis_tuser``         setup     -179.9    -141.4    -201.0    -177.4
+``s_axis_tuser``         hold      478.5     507.6     314.4     334.1
+``s_axis_tvalid, tlast`` setup     -283.9    -245.7    -190.0    -164.8
+``s_axis_tvalid, tlast`` hold      413.7     444.6     286.1     307.6
+``m_axis_tdata``         latest    881.2     910.1     559.3     580.3
+``m_axis_tdata``         earliest  620.4     555.7     406.9     368.1
+``m_axis_tvalid, tlast`` latest    928.5     960.4     595.3     618.2
+``m_axis_tvalid, tlast`` earliest  816.3     738.6     538.8     486.6
+APB inputs               setup     319.6     334.8     182.1     191.0
+APB inputs               hold      20.8      27.5      31.1      38.1
+APB outputs              latest    405.5     401.4     250.6     250.2
+APB outputs              earliest  293.9     235.2     177.7     149.2
 ======================== ========= ========= ========= ========= =========
 
 Figures are in ps from the clock edge at the ``clk`` or ``pclk`` pin, the
 worst over the ports of each row. At every input the view is optimistic in
-both setup and hold, by 10 to 55 ps at SS and 6 to 32 ps at FF, port by port.
-write_timing_model leaves out the SDC's 5% derates: timed without them
-(``DERATES=0``), the top's own netlist and SPEF of run r08 give exactly the
-view's input constraints. The view's one clock-to-output arc is within 34 ps
-of the latest flat clock-to-output, but 23 to 92 ps later than the earliest.
-The chip must therefore add these differences as margin at the macro's
-ports, and must not take the hold side of ``m_axis_*`` or of the APB outputs
-from the view's arc alone.
+both setup and hold, by 3 to 41 ps at SS and 2 to 25 ps at FF, port by port.
+write_timing_model leaves out the SDC's 5% derates: on r08's own netlist
+and SPEF, timing without them gave exactly the view's input constraints
+(not repeated on r12). The view's one clock-to-output arc is within
+32 ps of the latest flat clock-to-output, but 28 to 84 ps later than the
+earliest. The chip must therefore add these differences as margin at the
+macro's ports, and must not take the hold side of ``m_axis_*`` or of the APB
+outputs from the view's arc alone.
 
 Open items
 ----------
 
-The tile signs off (run r07). The top's whole sign-off run (run r08) fails on
-the following, each listed in ``signoff/pending`` with its next step, so the
-views above come from a layout that is not signed off:
+The tile signs off (run r09). The top's whole sign-off run (run r12) fails
+on the following, each listed in ``signoff/pending`` with its next step, so
+the views above come from a layout that is not signed off:
 
 ============================== ============================================
-item                           figure (run r08)
+item                           figure (run r12)
 ============================== ============================================
-setup, func, SS                -15.8 ps, 2 endpoints (exchange request)
-hold, func and shift, FF       -21.8 ps, 29 endpoints (tiles into egress)
-hold, func and shift, TT       -1.4 ps, 1 endpoint
-port register skew, clk        67.0 ps at SS against 50 ps
-clock slew at TT               145.4 ps against 60 ps at 4 pins
-data slew                      29 pins over 320 ps at SS, worst 419.6 ps
-DRC in the top's grid          M6.W.2 (2,160 markers), V7.M7.EN.1 (357)
-flat timing                    setup -20.9 ps at SS, hold -26.0 ps at FF,
-                               clk skew 177.9 ps against 100 ps
+setup, func, SS                -9.7 ps, 1 endpoint (scan_in[0] into the band)
+hold, func and shift           -14.9 ps at FF (9 endpoints), -8.0 ps at SS,
+                               -7.3 ps at TT, scan paths into the centre
+port register skew, clk        59.7 ps at SS against 50 ps
+clock tree, pclk               3 registers on the port, no buffer between
+clock slew at TT               64.2 ps against 60 ps at 1 pin
+data slew                      2 pins over 320 ps at SS, worst 347.9 ps
+flat timing                    setup -11.4 ps at SS, hold -14.9 ps at FF;
+                               clk skew 99.1 ps, within the 100 ps bar
 record                         no sign-off record row for the top yet
 ============================== ============================================
