@@ -139,26 +139,26 @@ each iteration there takes seconds. The tile's repair is unbounded.
 Measured
 --------
 
-The figures come from the flow on the frozen RTL (runs r09 and r11). Slack is
+The figures come from the flow on the frozen RTL (runs r09 and r12). Slack is
 in ps after extraction, worst and total, in func mode. The shift mode has the
 same hold figures and no setup miss.
 
 ========================= ==================== ====================
 figure                    fec_tile             baddeck_fec
 ========================= ==================== ====================
-cells before fill         42,473               56,088
-cell area                 5,683 um2            5,183 um2
-utilization               63.7%                63.5% (with macros)
-hold buffers (tree, grt)  3,647 and 52         3,287 and 249
+cells before fill         42,473               58,844
+cell area                 5,683 um2            5,392 um2
+utilization               63.7%                63.6% (with macros)
+hold buffers (tree, grt)  3,647 and 52         6,058 and 19
 overflow at global route  0                    0
-router markers            0                    6, mended by the ECO
-setup at SS, final        +12.5, 0.0           +12.2, 0.0
-hold at FF, final         +9.9, 0.0            -26.3, -210.5
-detailed routing          54 min, 13.1 GB      91 min, 22.3 GB
-global routing stage      8 min, 1.8 GB        7 min, 3.7 GB
+router markers            0                    7, mended by the ECO
+setup at SS, final        +12.5, 0.0           -7.5, -7.5
+hold at FF, final         +9.9, 0.0            -14.9, -44.8
+detailed routing          54 min, 13.1 GB      72 min, 22.6 GB (12 threads)
+global routing stage      8 min, 1.8 GB        5 min, 3.7 GB
 ========================= ==================== ====================
 
-Both levels meet setup. The top's hold misses run into the stream input
-registers and along short paths in the north band, whose clocks came out
-behind the tiles' registers once the wires were extracted (floorplan
-document, Clocking).
+The tile meets setup and hold. At the top the one setup miss is a scan input
+(scan_in[0] into the north band, a budget of half a period in the flow's
+1 ns mode), and the hold misses are scan paths into the exchange centre,
+which is clocked about 70 ps after the rest (floorplan document, Clocking).
