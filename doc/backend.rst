@@ -102,7 +102,12 @@ detailed router's first iteration still works through the whole top, which
 took 54 minutes and 20 GB for 44 buffers on run r08's layout, as long as the
 first routing, so the stage is meant for the last few misses and does not run
 by default. That trial was stopped in the router's second iteration to free
-memory, so the stage has not yet been seen to finish.
+memory. On run r12's layout the stage placed 21 buffers and rerouted 42 nets
+(8 threads): the router's first iteration took 30 minutes and left 61
+markers, and its second was at 46 markers after 9 minutes, about 22 minutes
+an iteration, when the trial was stopped at the end of the working session.
+The stage has therefore not yet been seen to finish, and needs some hours
+and about 20 GB of memory to itself.
 
 Fill and final files
 --------------------

@@ -81,8 +81,11 @@ The ECO stage's hold repair (``ECO_HOLD=1``) was tried on a copy of this
 run's database beside the sign-off run: it placed 21 buffers and destroyed
 42 nets' wires, and the detailed router reported 3 violations at 10% of its
 first pass after 4 minutes, when the process was killed at 20.4 GB, the
-machine's memory being taken by the sign-off run. It has still not been
-seen to finish.
+machine's memory being taken by the sign-off run. A second trial after the
+sign-off run, on 8 threads, placed the same 21 buffers; the router's first
+iteration took 30 minutes and left 61 markers, and its second was at 46
+markers after 9 minutes when the trial was stopped at the end of the working
+session. The stage has still not been seen to finish.
 
 Sign-off (build/signoff/baddeck_fec.r12, the whole run, 72 minutes at -j 10):
 function, equivalence, gate-level simulation, coverage, mutants, crossings,

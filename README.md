@@ -99,8 +99,9 @@ records of runs r09 to r12 give their causes. The hold misses at the top have
 now had three attempts at the clock (r10, r11, r12), and fell from -25.3 ps
 and 32 endpoints to -14.9 ps and 9. The hold buffers of the ECO stage on the
 routed database would close them, but that stage has not yet been seen to
-finish at the top: its one trial on r12 ran out of memory beside the
-sign-off run. Both levels exceed their cell estimates (tile by 61%, top by
+finish at the top: on r12 its detailed router takes about 22 minutes an
+iteration over the whole die, and the trial was stopped in its second
+iteration (back-end document, section ECO). Both levels exceed their cell estimates (tile by 61%, top by
 75%); the reasons are in the specification's section on the choice of
 CHIEN_P and in run r01.
 
