@@ -57,7 +57,8 @@ the crossing and commit deadline rules, R14 to R19, with two faults of the
 decoding rule still open), the reference model, the RTL of both levels
 (frozen), the testbenches, the constraints of both modes, the pin files, the
 flow of both levels from synthesis through scan, a designed clock tree at
-the top, routing, the ECO stage and GDS, the hand-off views, and the
+the top, routing, the ECO stage's threshold swaps (its hold buffers have not
+yet been seen to finish at the top) and GDS, the hand-off views, and the
 project's own checks (doc/checks.rst).
 
 The tile signs off: the whole sign-off run ends in `SIGNOFF PASS fec_tile`
