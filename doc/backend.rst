@@ -93,8 +93,16 @@ every cell of each failing setup path, from the endpoint back to the
 launching register, its SLVT twin. The twins share footprint and pins, so no
 wire is routed again.
 
-Hold misses need buffers. At the top, ``flow/eco_hold.tcl`` places them on
-the routed database when make is run with ``ECO_HOLD=1``: every cell already
+At the top, ``flow/eco_hold.tcl`` then repairs hold the same way in
+reverse. Each cell of a path that misses hold, from the endpoint back to and
+including the launching flop, takes its slower twin (SLVT to LVT, LVT to
+RVT), one cell a path in each round. A swap that would bring the worst setup
+slack at SS below zero, or below its value before the swap when it is
+already negative, is taken back. A slower twin adds only a few picoseconds a
+cell, so this serves misses of the size left after the clock tree stage.
+
+Larger hold misses need buffers. ``flow/eco_hold.tcl`` places them on the
+routed database, after the swaps, when make is run with ``ECO_HOLD=1``: every cell already
 placed is locked, so that only the new buffers move in legalisation, the nets
 that touch a new buffer lose their wires, and the global and detailed
 routers route them again while every other net keeps its wires. The

@@ -245,6 +245,13 @@ floorplan's geometry:
   one line in front of each group's root for what all its leaves lack, then
   one in front of each leaf.
 
+A sink more than 40 um from its leaf driver gets a leaf buffer of its own
+beside it, before the balance. In run r12 one leaf ran 125 um to
+egress/m_axis_tlast, whose clock pin had a slew of 64 ps at TT against the
+limit of 60 ps. pclk gets its own tree from the tree builder, since its 85
+registers hang on the port otherwise and a slew repair buffers only some of
+them.
+
 The tiles set the arrival. A tile's registers are reached the tile's own
 insertion after its clock pin, 250.4 ps at SS and 133.4 ps at FF (mean late
 and early arrival, from the tile's views). Every leaf of the register groups
@@ -259,6 +266,12 @@ clocked 85 ps later and the SRAMs 40 ps earlier:
   the centre had 136 ps to spare, so the lead is set to 85 ps.
 * Each SRAM input needs 50 ps of hold, while its read path has over 300 ps
   to spare, so the SRAMs are clocked ahead of the registers that feed them.
+* The port registers are held to within 50 ps of the mean arrival of every
+  clk sink, and the port delays count from that mean. The centre's lead
+  raises the mean, and in run r12 the port registers' mean came out 25 ps
+  before it at SS once extracted (527 against 552 ps), with the earliest
+  60 ps before it. The port registers are therefore aimed 25 ps later than
+  the other registers.
 
 The balance reads arrivals from a global route of the whole top, because
 the placement estimate, with every clock wire on M5, put leaves that the
@@ -297,7 +310,11 @@ route). Without it, hold from the tiles into the top's registers would read
 36 ps better than extracted. The later stages repair on the plain estimate,
 and leaves of one group moved apart by up to 40 ps once extracted in r11,
 so the tree stage repairs hold with a margin of 25 ps, against 8 ps at the
-later stages.
+later stages. Scan paths between groups also carry the difference of the
+two groups' estimate errors, and into the centre its lead. In run r12 nine
+of them missed hold by up to 15 ps at FF once extracted, so at the tree
+stage a flop whose scan input comes from another group is repaired with a
+hold margin 15 ps wider, and 30 ps wider in the centre.
 
 In run r11, balanced on the estimate alone, the extracted clock reached the
 groups as below (mean late arrival at SS and early arrival at FF, in ps):
@@ -341,11 +358,13 @@ after global placement:
   the pclk flops.
 
 A flop on a scan_in port is a port register, which must lie within 50 ps of
-the others, and the exchange centre is clocked 85 ps later. A chain that
-would begin in the centre therefore begins on its first later flop outside
-the centre, of the same edge and in no synchronizer, which is moved to the
-chain's head at the clock tree stage (``flow/scan_heads.tcl``). Five of the
-nine chains are changed so, and each keeps its length.
+the others, and the exchange centre is clocked 85 ps later. The scan inputs
+have only half a period, and a chain stitched by x can begin at the north
+edge (in run r12 chain 0 began there, and its scan input missed setup by
+9.7 ps at SS). Each chain therefore begins on its flop
+nearest the scan_in pin that lies outside the centre, has the head's edge
+and is in no synchronizer. That flop is moved to the chain's head at the
+clock tree stage (``flow/scan_heads.tcl``), and each chain keeps its length.
 
 SDFH has only QN, so data inverts at every stage. Falling-edge flops lead a
 chain. The first stage of a synchronizer, a flop fed by a flop of the other

@@ -206,6 +206,10 @@ set tree_nets {}
 foreach group [lrange $groups 1 end] {
   lappend tree_nets [$group_net($group) getName]
 }
+
+# pclk gets a tree of its own, since a slew repair would otherwise buffer
+# some of its registers and leave the rest on the port
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -clk_nets $tree_nets {*}$cts_options
 
 # srams
@@ -274,7 +278,11 @@ proc tile_insertion {role} {
   return $values
 }
 set tile_late [dict get [tile_insertion slow] late_mean_ps]
-set offsets [dict create tiles [expr {-$tile_late}] srams [expr {-$sram_lag}] ports 0.0 band 0.0 centre $centre_lead core 0.0]
+# The port registers are held to the mean arrival of every clk sink, which
+# the centre's lead raises. In run r12 their mean came out 25 ps before it
+# at SS once extracted (527 against 552 ps), so they are aimed that much later.
+set port_lag 25.0
+set offsets [dict create tiles [expr {-$tile_late}] srams [expr {-$sram_lag}] ports $port_lag band 0.0 centre $centre_lead core 0.0]
 
 # Extraction clocks every group earlier than the global-route estimate, and
 # the wire-heavy H-tree most. These are the mean differences by group at SS
@@ -321,6 +329,32 @@ proc split_mixed_nets {root} {
     }
   }
 }
+
+# A leaf that reaches a sink far from its driver gives that sink a slow edge.
+# In run r12 one leaf ran 125 um to egress/m_axis_tlast, whose clock pin then
+# had a slew of 64 ps at TT. Each such sink gets a leaf buffer beside it.
+set far_limit 40.0
+set far_sinks 0
+foreach group [lrange $groups 1 end] {
+  foreach net [leaf_nets $group_net($group)] {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0 <= $far_limit} {
+        continue
+      }
+      set near_net [clock_stage near_$far_sinks [expr {$x / 1000.0}] [expr {$y / 1000.0 + 1.0}] $net]
+      $iterm disconnect
+      $iterm connect $near_net
+      incr far_sinks
+    }
+  }
+}
+puts "clock: $far_sinks sinks more than $far_limit um from their leaf driver get a buffer of their own"
+
 foreach group [lrange $groups 1 end] {
   split_mixed_nets $group_net($group)
 }
@@ -488,6 +522,68 @@ foreach {side derate} {early 0.95 late 1.05} {
 # in run r11, and the later stages repair on the estimate, so hold is
 # repaired here with a wider margin.
 set hold_margin 25.0
+
+# Hold on scan paths between groups sees the groups' estimate errors, and
+# into the centre its lead too. In run r12 nine such paths missed hold by up
+# to 15 ps at FF once extracted, so their capturing flops get a wider margin
+# here: 30 ps more into the centre and 15 ps more elsewhere.
+foreach group $groups {
+  foreach iterm $sinks($group) {
+    set group_of([[$iterm getInst] getName]) $group
+  }
+}
+set crossing_pins(centre) {}
+set crossing_pins(other) {}
+foreach group [lrange $groups 1 end] {
+  foreach iterm $sinks($group) {
+    set inst [$iterm getInst]
+    set scan_input [$inst findITerm SI]
+    if {$scan_input eq "NULL"} {
+      continue
+    }
+    set driver [[$scan_input getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [[$driver getInst] getName]
+    if {![info exists group_of($source)] || $group_of($source) eq $group} {
+      continue
+    }
+    lappend crossing_pins([expr {$group eq "centre" ? "centre" : "other"}]) [$inst getName]/CLK
+  }
+}
+foreach {kind extra} {centre 30.0 other 15.0} {
+  puts "clock: [llength $crossing_pins($kind)] scan paths between groups into $kind, hold margin $extra ps wider"
+  foreach name $crossing_pins($kind) {
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      error "clock: no pin $name"
+    }
+    set_clock_uncertainty -hold [expr {10.0 + $extra}] $pin
+  }
+}
+
+# The repairs from here on leave the nets of both trees alone, so that the
+# balanced arrivals hold. In run r12 a slew repair after the tree stage put
+# a buffer on pclk in front of all but three of its registers.
+set clock_nets [list $clk_net [[$block findBTerm pclk] getNet]]
+set fixed 0
+while {[llength $clock_nets]} {
+  set net [lindex $clock_nets 0]
+  set clock_nets [lrange $clock_nets 1 end]
+  $net setDoNotTouch 1
+  incr fixed
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend clock_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts "clock: $fixed clock nets left alone by the repairs"
 
 # long data wires
 # With the stock margins the centre's long nets left 29 pins above the 320 ps

@@ -1,20 +1,73 @@
 source flow/backend.tcl
 
-# Hold repair by buffers on the routed database, for the last few misses. The
-# cells already placed are locked, so that only the new buffers move in
-# legalisation. The nets that touch a new buffer lose their wires and are
-# routed again, the rest keep theirs. The detailed router still works through
-# the whole top once, which takes as long as the first routing, so the stage
-# runs only when asked for (ECO_HOLD=1).
-if {![info exists ::env(ECO_HOLD)] || !$::env(ECO_HOLD)} {
-  puts "eco: hold repair on the routed database not requested (ECO_HOLD)"
-  exit
-}
 load_stage 5_4_eco
 foreach corner $corners {
   read_spef -corner $corner $out/5_3_route.spef
 }
 report_corners 5_4_eco_hold_before
+
+# Hold repair by threshold voltage: each cell on a path that misses hold,
+# the launching flop included, takes its slower twin (SLVT to LVT, LVT to
+# RVT), which shares its footprint and pins, so the routed wires stay. A
+# swap that would lower the worst setup slack below zero is taken back.
+set db [ord::get_db]
+proc worst_setup {} {
+  return [sta::worst_slack_scene [sta::find_scene SS] max]
+}
+set swaps 0
+for {set round 0} {$round < 10} {incr round} {
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set pins [[$path_end path] pins]
+    foreach pin [lrange $pins 1 end] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq "" || [get_full_name $inst] eq ""} {
+        break
+      }
+      set name [get_full_name $inst]
+      set cell [get_property $inst ref_name]
+      if {[[$db findMaster $cell] isBlock]} {
+        break
+      }
+      set launcher [expr {[string match SDF* $cell] || [string match DFF* $cell]}]
+      if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $cell -> stem vt]} {
+        set slower [expr {$vt eq "SL" ? "${stem}L" : "${stem}R"}]
+        if {[$db findMaster $slower] ne "NULL"} {
+          set before [worst_setup]
+          replace_cell $name $slower
+          if {[worst_setup] < min($before, 0.0)} {
+            replace_cell $name $cell
+          } else {
+            puts "eco: $name $cell to $slower for hold"
+            incr swapped
+            break
+          }
+        }
+      }
+      if {$launcher} {
+        break
+      }
+    }
+  }
+  incr swaps $swapped
+  if {!$swapped} {
+    break
+  }
+}
+puts "eco: $swaps threshold-voltage swaps for hold"
+report_corners 5_4_eco_hold_swapped
+
+# Hold repair by buffers on the routed database, for what the swaps leave.
+# The cells already placed are locked, so that only the new buffers move in
+# legalisation. The nets that touch a new buffer lose their wires and are
+# routed again, the rest keep theirs. The detailed router still works through
+# the whole top once, which takes as long as the first routing, so this part
+# runs only when asked for (ECO_HOLD=1).
+if {![info exists ::env(ECO_HOLD)] || !$::env(ECO_HOLD)} {
+  puts "eco: hold buffers on the routed database not requested (ECO_HOLD)"
+  write_db $out/5_4_eco.odb
+  exit
+}
 
 set misses 0
 foreach corner $corners {
@@ -24,6 +77,7 @@ foreach corner $corners {
 }
 if {!$misses} {
   puts "eco: no hold misses, nothing to repair"
+  write_db $out/5_4_eco.odb
   exit
 }
 

@@ -1,8 +1,9 @@
 # A flop on a scan_in port is a port register, and port registers must lie
 # within the port skew limit of each other. The exchange centre is clocked
-# centre_lead later than the rest, so a chain that begins in the centre is
-# made to begin on its first later flop outside the centre, of the same edge
-# and outside any synchronizer, which moves to the head of the chain.
+# centre_lead later than the rest, and a head far from its scan_in pin leaves
+# the input half a period for a wire across the die. So every chain begins on
+# its flop nearest the scan_in pin, outside the centre, of the head's edge and
+# outside any synchronizer, which moves to the head of the chain.
 set block [ord::get_db_block]
 
 proc scan_sinks {net} {
@@ -72,28 +73,41 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set head [lindex [scan_sinks [$bterm getNet]] 0]
-  if {$head eq "" || ![string match exchange_centre/* [[$head getInst] getName]]} {
+  if {$head eq "" || [[[$head getInst] getMaster] isBlock]} {
     continue
   }
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set head_cell [$head getInst]
   set edge [string range [[$head_cell getMaster] getName] 0 3]
-  set previous $head_cell
+
+  # the flops up to the chain's first tile
   set chosen ""
-  while {1} {
-    set next [scan_next $previous]
-    if {$next eq "" || [[[$next getInst] getMaster] isBlock]} {
-      break
-    }
-    set cell [$next getInst]
-    if {![string match exchange_centre/* [$cell getName]] && [string match $edge* [[$cell getMaster] getName]] \
-      && ![crosses_clocks $cell] && ![crosses_clocks $previous]} {
-      set chosen $next
-      break
+  set nearest 1e18
+  set previous ""
+  set current $head
+  while {$current ne "" && ![[[$current getInst] getMaster] isBlock]} {
+    set cell [$current getInst]
+    set next [scan_next $cell]
+    lassign [$cell getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest && $next ne "" && ![[[$next getInst] getMaster] isBlock] \
+      && ![string match exchange_centre/* [$cell getName]] \
+      && [string match $edge* [[$cell getMaster] getName]] && ![crosses_clocks $cell] \
+      && ($previous eq "" || ![crosses_clocks $previous])} {
+      set chosen $current
+      set nearest $distance
     }
     set previous $cell
+    set current $next
   }
   if {$chosen eq ""} {
     error "scan: no flop outside the centre to begin chain [$bterm getName]"
+  }
+  if {$chosen eq $head} {
+    puts "scan: [$bterm getName] begins on [$head_cell getName] as stitched"
+    continue
   }
 
   # head net to the chosen flop, the chosen flop ahead of the old head, and
@@ -112,5 +126,6 @@ foreach bterm [$block getBTerms] {
   $head connect $after_net
   $after disconnect
   $after connect $chosen_net
-  puts "scan: [$bterm getName] begins on [$chosen_cell getName] in place of [$head_cell getName]"
+  puts [format "scan: %s begins on %s in place of %s, %.1f um from the pin" [$bterm getName] [$chosen_cell getName] \
+    [$head_cell getName] [expr {$nearest / 1000.0}]]
 }
