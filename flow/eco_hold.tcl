@@ -16,37 +16,51 @@ proc worst_setup {} {
 }
 set swaps 0
 for {set round 0} {$round < 10} {incr round} {
-  set swapped 0
+  # cells of each failing path by name, from the endpoint back, collected
+  # before any swap, since a swap invalidates the timer's paths
+  set candidates {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    set pins [[$path_end path] pins]
-    foreach pin [lrange $pins 1 end] {
+    set cells {}
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
       set inst [$pin instance]
       if {$inst eq "NULL" || $inst eq "" || [get_full_name $inst] eq ""} {
         break
       }
-      set name [get_full_name $inst]
       set cell [get_property $inst ref_name]
       if {[[$db findMaster $cell] isBlock]} {
         break
       }
-      set launcher [expr {[string match SDF* $cell] || [string match DFF* $cell]}]
-      if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $cell -> stem vt]} {
-        set slower [expr {$vt eq "SL" ? "${stem}L" : "${stem}R"}]
-        if {[$db findMaster $slower] ne "NULL"} {
-          set before [worst_setup]
-          replace_cell $name $slower
-          if {[worst_setup] < min($before, 0.0)} {
-            replace_cell $name $cell
-          } else {
-            puts "eco: $name $cell to $slower for hold"
-            incr swapped
-            break
-          }
-        }
-      }
-      if {$launcher} {
+      lappend cells [list $inst [get_full_name $inst] $cell]
+      if {[string match SDF* $cell] || [string match DFF* $cell]} {
         break
       }
+    }
+    lappend candidates $cells
+  }
+
+  set swapped 0
+  foreach cells $candidates {
+    foreach entry $cells {
+      lassign $entry inst name cell
+      if {[get_property $inst ref_name] ne $cell} {
+        break
+      }
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $cell -> stem vt]} {
+        continue
+      }
+      set slower [expr {$vt eq "SL" ? "${stem}L" : "${stem}R"}]
+      if {[$db findMaster $slower] eq "NULL"} {
+        continue
+      }
+      set before [worst_setup]
+      replace_cell $name $slower
+      if {[worst_setup] < min($before, 0.0)} {
+        replace_cell $name $cell
+        continue
+      }
+      puts "eco: $name $cell to $slower for hold"
+      incr swapped
+      break
     }
   }
   incr swaps $swapped
