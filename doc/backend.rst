@@ -93,29 +93,45 @@ every cell of each failing setup path, from the endpoint back to the
 launching register, its SLVT twin. The twins share footprint and pins, so no
 wire is routed again.
 
-At the top, ``flow/eco_hold.tcl`` then repairs hold the same way in
-reverse. Each cell of a path that misses hold, from the endpoint back to and
-including the launching flop, takes its slower twin (SLVT to LVT, LVT to
-RVT), one cell a path in each round. A swap that would bring the worst setup
-slack at SS below zero, or below its value before the swap when it is
-already negative, is taken back. A slower twin adds only a few picoseconds a
-cell, so this serves misses of the size left after the clock tree stage.
+At the top, ``flow/eco_slew.tcl`` then gives the driver of each net with a
+pin over its slew limit its SLVT twin. The few such nets left after routing
+are long nets that the repair at global route read as within the limit (in
+run r13 one flop's output, 346 ps at SS against 320 ps).
+
+``flow/eco_skew.tcl`` moves the clock of each scan chain's head, a port
+register that sits on a leaf of the core's tree, towards the stream port
+registers. A head that comes more than 25 ps before their mean arrival at
+SS takes the RVT twins of its leaf buffer and of the delay stages that feed
+only that buffer, nearest first, until it is within 25 ps or the stages run
+out. In run r13 the head of chain 7 came 58 ps before the design's mean
+arrival at sign-off, against a limit of 50 ps. A swap that brings the worst
+setup or hold slack below zero is taken back.
+
+``flow/eco_hold.tcl`` then repairs hold the same way in reverse. Each cell
+of a path that misses hold, from the endpoint back to and including the
+launching flop, takes its slower twin (SLVT to LVT, LVT to RVT), one cell a
+path in each round. A swap that would bring the worst setup slack at SS
+below zero, or below its value before the swap when it is already negative,
+is taken back. A slower twin adds only a few picoseconds a cell, so this
+serves misses of a few picoseconds. Tried on a copy of run r12's ECO
+database, 12 swaps took hold at SS from -8.0 to +0.5 ps and left the worst
+miss at FF at -15.6 ps. Run r13 had no hold miss left for it.
 
 Larger hold misses need buffers. ``flow/eco_hold.tcl`` places them on the
-routed database, after the swaps, when make is run with ``ECO_HOLD=1``: every cell already
-placed is locked, so that only the new buffers move in legalisation, the nets
-that touch a new buffer lose their wires, and the global and detailed
-routers route them again while every other net keeps its wires. The
-detailed router's first iteration still works through the whole top, which
-took 54 minutes and 20 GB for 44 buffers on run r08's layout, as long as the
-first routing, so the stage is meant for the last few misses and does not run
-by default. That trial was stopped in the router's second iteration to free
-memory. On run r12's layout the stage placed 21 buffers and rerouted 42 nets
-(8 threads): the router's first iteration took 30 minutes and left 61
-markers, and its second was at 46 markers after 9 minutes, about 22 minutes
-an iteration, when the trial was stopped at the end of the working session.
-The stage has therefore not yet been seen to finish, and needs some hours
-and about 20 GB of memory to itself.
+routed database, after the swaps, when make is run with ``ECO_HOLD=1``:
+every cell already placed is locked, so that only the new buffers move in
+legalisation, the nets that touch a new buffer lose their wires, and the
+global and detailed routers route them again while every other net keeps its
+wires. The detailed router's first iteration still works through the whole
+top, which took 54 minutes and 20 GB for 44 buffers on run r08's layout, as
+long as the first routing, so the stage is meant for the last few misses and
+does not run by default. That trial was stopped in the router's second
+iteration to free memory. On run r12's layout the stage placed 21 buffers
+and rerouted 42 nets (8 threads): the router's first iteration took 30
+minutes and left 61 markers, and its second was at 46 markers after 9
+minutes, about 22 minutes an iteration, when the trial was stopped at the
+end of the working session. The stage has therefore not yet been seen to
+finish, and needs some hours and about 20 GB of memory to itself.
 
 Fill and final files
 --------------------

@@ -18,7 +18,8 @@ TILE_FINAL_VIEWS := $(TILE_FINAL)/$(TILE).lef $(VIEW_CORNERS:%=$(TILE_FINAL)/$(T
 # $(1) is the level's folder, $(2) the files that only the top reads, $(3)
 # the LEF and GDS files that the top's stream adds, and $(4) the top's own
 # repairs on the routed database: names and supply strap ends, mended in
-# place before extraction, and hold, which runs with ECO_HOLD=1.
+# place before extraction, then slew, the scan heads' clock and hold by
+# threshold voltage, and hold buffers with ECO_HOLD=1.
 define backend_stages
 $(1)/5_1_cts.hash: $(1)/4_place.odb $(2) FORCE
 	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/cts.tcl $$(SDC))
@@ -43,6 +44,8 @@ $(1)/5_4_eco.odb: $(1)/5_4_eco.hash
 	$(if $(4),$$(call run_stage,5_4_eco_grid,$$(OPENROAD) flow/eco_grid.tcl))
 	$$(call run_stage,5_4_extract,$$(OPENROAD) flow/extract.tcl)
 	$$(call run_stage,5_4_eco,$$(OPENROAD) flow/eco.tcl)
+	$(if $(4),$$(call run_stage,5_4_eco_slew,$$(OPENROAD) flow/eco_slew.tcl))
+	$(if $(4),$$(call run_stage,5_4_eco_skew,$$(OPENROAD) flow/eco_skew.tcl))
 	$(if $(4),$$(call run_stage,5_4_eco_hold,$$(OPENROAD) flow/eco_hold.tcl))
 
 $(1)/6_final.hash: $(1)/5_4_eco.odb $(2) FORCE
@@ -68,7 +71,7 @@ $(1)/6_final_%.timing: $(1)/6_final.odb constraints/$(notdir $(1)).sdc flow/fina
 endef
 
 $(eval $(call backend_stages,$(TILE_OUT),,))
-$(eval $(call backend_stages,$(TOP_OUT),$(TILE_FINAL_VIEWS) flow/clock_top.tcl flow/scan_heads.tcl flow/clock_report.tcl,$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_FINAL)/$(TILE).lef $(TILE_OUT)/6_final.gds,flow/eco_grid.tcl flow/eco_hold.tcl))
+$(eval $(call backend_stages,$(TOP_OUT),$(TILE_FINAL_VIEWS) flow/clock_top.tcl flow/scan_heads.tcl flow/clock_report.tcl,$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_FINAL)/$(TILE).lef $(TILE_OUT)/6_final.gds,flow/eco_grid.tcl flow/eco_slew.tcl flow/eco_skew.tcl flow/eco_hold.tcl))
 
 # views of the final tile, one corner a session
 $(TILE_FINAL)/views.hash: $(TILE_OUT)/6_final.odb $(TILE_OUT)/6_final.spef FORCE
