@@ -168,26 +168,27 @@ each iteration there takes seconds. The tile's repair is unbounded.
 Measured
 --------
 
-The figures come from the flow on the frozen RTL (runs r09 and r12). Slack is
-in ps after extraction, worst and total, in func mode. The shift mode has the
-same hold figures and no setup miss.
+The figures come from the flow on the frozen RTL (runs r09 and r14, the
+latter r13's routed database through the ECO stage). Slack is in ps after
+extraction, worst and total, in func mode. The shift mode has the same hold
+figures and no setup miss.
 
 ========================= ==================== ====================
 figure                    fec_tile             baddeck_fec
 ========================= ==================== ====================
-cells before fill         42,473               58,844
-cell area                 5,683 um2            5,392 um2
+cells before fill         42,473               59,862
+cell area                 5,683 um2            5,462 um2
 utilization               63.7%                63.6% (with macros)
-hold buffers (tree, grt)  3,647 and 52         6,058 and 19
+hold buffers (tree, grt)  3,647 and 52         6,998 and 101
 overflow at global route  0                    0
-router markers            0                    7, mended by the ECO
-setup at SS, final        +12.5, 0.0           -7.5, -7.5
-hold at FF, final         +9.9, 0.0            -14.9, -44.8
-detailed routing          54 min, 13.1 GB      72 min, 22.6 GB (12 threads)
+router markers            0                    6, mended by the ECO
+setup at SS, final        +12.5, 0.0           +9.7, 0.0
+hold at FF, final         +9.9, 0.0            +0.7, 0.0
+detailed routing          54 min, 13.1 GB      62 min, 23.1 GB (12 threads)
 global routing stage      8 min, 1.8 GB        5 min, 3.7 GB
 ========================= ==================== ====================
 
-The tile meets setup and hold. At the top the one setup miss is a scan input
-(scan_in[0] into the north band, a budget of half a period in the flow's
-1 ns mode), and the hold misses are scan paths into the exchange centre,
-which is clocked about 70 ps after the rest (floorplan document, Clocking).
+Both levels meet setup and hold in the flow's final timing. At the top the
+worst setup path is the exchange request, which the ECO stage's SLVT swaps
+(23 cells in r13) bring from -9.7 to +9.7 ps, and the worst hold path at FF
+is the exchange clear from the frame control into the centre.

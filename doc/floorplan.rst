@@ -271,7 +271,9 @@ clocked 85 ps later and the SRAMs 40 ps earlier:
   raises the mean, and in run r12 the port registers' mean came out 25 ps
   before it at SS once extracted (527 against 552 ps), with the earliest
   60 ps before it. The port registers are therefore aimed 25 ps later than
-  the other registers.
+  the other registers. In run r13 they came out 29 ps before that aim, level
+  with the band and the core (561 to 571 ps at SS), and every stream port
+  register lay within the limit.
 
 The balance reads arrivals from a global route of the whole top, because
 the placement estimate, with every clock wire on M5, put leaves that the
@@ -334,7 +336,7 @@ core          644          600          361          337
 extracted final database. A tile's registers come 250.4 ps (SS) and
 133.4 ps (FF) after its pin, so in r11 they led the core's registers by
 35 ps and the port registers by 46 ps at SS. The figures of the corrected
-balance are in the run record of r12.
+balance are in the run records of r12 and r13.
 
 The flat check's skew bar is derived from this structure. Registers that
 share a group lie within the port-register bar of 50 ps of each other, and

@@ -4,9 +4,8 @@ Integration notes
 baddeck-fec is delivered as one hard macro, ``baddeck_fec``, of 556.308 x
 463.590 um on ASAP7. It contains sixteen copies of the hardened tile
 ``fec_tile`` and three fakeram7_256x256 SRAMs, which have no layout in the
-kit and only a typical Liberty view. The figures below come from run r12 of
-the top, built on run r09 of the tile, unless a table names another run. The
-top is not signed off (see Open items).
+kit and only a typical Liberty view. The figures below come from run r14 of
+the top, built on run r09 of the tile, unless a table names another run.
 
 Views
 -----
@@ -86,23 +85,23 @@ both clocks, so the chip's jitter and its skew against the DSP and the PCS
 must fit in them. The port budgets below count from the mean clock arrival
 at the top's registers, which the chip must balance against the registers of
 the DSP and the PCS. The mean below is that of the top's clk registers on
-the extracted final layout of run r12 (the flow's final clock report), and
-the Liberty views of r12 give the range from the pin to the earliest and the
+the extracted final layout of run r14 (the flow's final clock report), and
+the Liberty views of r14 give the range from the pin to the earliest and the
 latest sink in their ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs (rising edge). The tiles' registers are clocked level with the top's
-(579 ps at SS and 329 ps at FF), and the exchange centre's 497 registers
-about 70 ps later at SS by design. The views' arcs leave out the SDC's 5%
+(567 ps at SS and 320 ps at FF), and the exchange centre's 497 registers
+about 75 ps later at SS by design. The views' arcs leave out the SDC's 5%
 derates.
 
 ====== ====== ============== ===================
-clock  corner mean (r12)     Liberty min to max
+clock  corner mean (r14)     Liberty min to max
 ====== ====== ============== ===================
-clk    SS     588.2 ps       468.4 to 627.9 ps
-clk    TT     not reported   371.6 to 495.7 ps
-clk    FF     336.4 ps       313.7 to 419.8 ps
-pclk   SS     not reported   2.8 to 190.6 ps
-pclk   TT     not reported   2.9 to 158.2 ps
-pclk   FF     not reported   3.1 to 141.9 ps
+clk    SS     579.8 ps       455.7 to 629.9 ps
+clk    TT     not reported   361.0 to 492.0 ps
+clk    FF     330.7 ps       306.2 to 415.6 ps
+pclk   SS     not reported   88.2 to 105.0 ps
+pclk   TT     not reported   71.3 to 86.2 ps
+pclk   FF     not reported   61.1 to 75.5 ps
 ====== ====== ============== ===================
 
 Port budgets
@@ -163,7 +162,7 @@ offset by 25 um in x and y from VDD and 16 um pads. The drop analysis feeds
 each rail at the bumps over the macro. The static IR limit of 3% per rail is
 shared 0.5% to the tile and 2.5% to the top, so none of it is left for the
 chip's grid. The macro must be fed from bumps at that pitch directly over
-its M9 straps. On the current layouts the two drops add up to 1.57%.
+its M9 straps. On the current layouts the two drops add up to 1.56%.
 
 Power comes from the workload of the testbench on the final netlists at TT.
 The tile's activity is that of tile 0 in the same workload, and each tile
@@ -179,27 +178,27 @@ fec_tile registers                             2.95 mW     r09
 fec_tile logic                                 2.03 mW     r09
 fec_tile total                                 7.58 mW     r09
 16 tiles                                       121.29 mW   r09
-3 SRAMs, Liberty (estimate)                    8.63 mW     r12
-3 SRAMs, 6 mW each (estimate)                  18.00 mW    r12
-top clock tree (buffers and clock gates)       10.06 mW    r12
-top ingress                                    6.87 mW     r12
-top egress                                     2.16 mW     r12
-top exchange centre                            0.68 mW     r12
-top control and APB                            0.45 mW     r12
-top frame buffer wrappers                      0.36 mW     r12
-top repair, hold and port buffers              3.11 mW     r12
-baddeck_fec total (estimate)                   171.62 mW   r12
+3 SRAMs, Liberty (estimate)                    8.63 mW     r13
+3 SRAMs, 6 mW each (estimate)                  18.00 mW    r13
+top clock tree (buffers and clock gates)       9.87 mW     r13
+top ingress                                    6.89 mW     r13
+top egress                                     2.17 mW     r13
+top exchange centre                            0.68 mW     r13
+top control and APB                            0.45 mW     r13
+top frame buffer wrappers                      0.35 mW     r13
+top repair, hold and port buffers              3.28 mW     r13
+baddeck_fec total (estimate)                   171.61 mW   r13
 ============================================== =========== ==========
 
-The top's clock tree takes twice its share of r08 (5.22 mW), because the
-delay lines that level the register groups with the tiles' registers are
-about 850 BUFx12 stages.
+The top's clock tree takes about twice its share of r08 (5.22 mW), because
+the delay lines that level the register groups with the tiles' registers
+are about 790 BUFx12 stages.
 
 ============ =========== =========== ======
 level        IR limit    measured    run
 ============ =========== =========== ======
 fec_tile     0.5%        0.14%       r09
-baddeck_fec  2.5%        1.43%       r12
+baddeck_fec  2.5%        1.42%       r14
 ============ =========== =========== ======
 
 Both drops are estimates, since the SRAMs' power is.
@@ -212,7 +211,7 @@ Test
 bypassed, so rst_n and presetn reach the logic directly, and every clock gate
 is open while scan_en is 1. Chains 0 to 7 each run through part of the top's
 clk flops and then the four chains of tiles 2j and 2j + 1. The lengths come
-from the scan shift simulation of run r12.
+from the scan shift simulation of run r14.
 
 ====== ====== ======== ============== ===========
 chain  clock  flops    of the top's   inverting
@@ -227,7 +226,7 @@ Liberty against flat timing
 
 The top's Liberty arcs at the stream and APB ports were compared with flat
 timing of the same ports (``make port-arcs``). The flat session reads the
-merged netlist and SPEF of runs r12 and r09 and times each port as
+merged netlist and SPEF of runs r14 and r09 and times each port as
 write_timing_model does: every port delay 0 from the edge at the clock pin,
 the SDC's derates and loads, no driver and no uncertainty. Setup and hold are
 the worst constraint at an input, and an output gives the view's one
@@ -237,29 +236,29 @@ clock-to-output, at 5 fF on ``m_axis_*`` and 10 fF elsewhere.
 ======================== ========= ========= ========= ========= =========
 ports                    check     SS view   SS flat   FF view   FF flat
 ======================== ========= ========= ========= ========= =========
-``s_axis_tdata``         setup     -187.5    -149.7    -200.2    -176.8
-``s_axis_tdata``         hold      474.3     503.6     310.6     330.5
-``s_axis_tuser``         setup     -179.9    -141.4    -201.0    -177.4
-``s_axis_tuser``         hold      478.5     507.6     314.4     334.1
-``s_axis_tvalid, tlast`` setup     -283.9    -245.7    -190.0    -164.8
-``s_axis_tvalid, tlast`` hold      413.7     444.6     286.1     307.6
-``m_axis_tdata``         latest    881.2     910.1     559.3     580.3
-``m_axis_tdata``         earliest  620.4     555.7     406.9     368.1
-``m_axis_tvalid, tlast`` latest    928.5     960.4     595.3     618.2
-``m_axis_tvalid, tlast`` earliest  816.3     738.6     538.8     486.6
-APB inputs               setup     319.6     334.8     182.1     191.0
-APB inputs               hold      20.8      27.5      31.1      38.1
-APB outputs              latest    405.5     401.4     250.6     250.2
-APB outputs              earliest  293.9     235.2     177.7     149.2
+``s_axis_tdata``         setup     -122.0    -80.4     -171.3    -146.3
+``s_axis_tdata``         hold      390.9     424.4     269.3     290.7
+``s_axis_tuser``         setup     -121.0    -79.5     -169.5    -144.7
+``s_axis_tuser``         hold      405.8     438.4     275.5     296.8
+``s_axis_tvalid, tlast`` setup     -267.9    -230.2    -176.8    -151.7
+``s_axis_tvalid, tlast`` hold      364.3     397.3     261.9     284.0
+``m_axis_tdata``         latest    878.6     907.4     554.0     574.6
+``m_axis_tdata``         earliest  622.8     557.5     405.3     366.4
+``m_axis_tvalid, tlast`` latest    908.0     938.9     591.4     614.1
+``m_axis_tvalid, tlast`` earliest  805.2     727.5     527.9     475.8
+APB inputs               setup     230.4     249.8     130.4     143.5
+APB inputs               hold      -2.1      8.5       18.4      25.2
+APB outputs              latest    399.9     395.5     243.6     242.8
+APB outputs              earliest  246.1     194.9     139.7     116.5
 ======================== ========= ========= ========= ========= =========
 
 Figures are in ps from the clock edge at the ``clk`` or ``pclk`` pin, the
 worst over the ports of each row. At every input the view is optimistic in
-both setup and hold, by 3 to 41 ps at SS and 2 to 25 ps at FF, port by port.
+both setup and hold, by 10 to 42 ps at SS and 6 to 26 ps at FF, port by port.
 write_timing_model leaves out the SDC's 5% derates: on r08's own netlist
 and SPEF, timing without them gave exactly the view's input constraints
-(not repeated on r12). The view's one clock-to-output arc is within
-32 ps of the latest flat clock-to-output, but 28 to 84 ps later than the
+(not repeated on r14). The view's one clock-to-output arc is within
+31 ps of the latest flat clock-to-output, but 23 to 85 ps later than the
 earliest. The chip must therefore add these differences as margin at the
 macro's ports, and must not take the hold side of ``m_axis_*`` or of the APB
 outputs from the view's arc alone.
@@ -267,21 +266,11 @@ outputs from the view's arc alone.
 Open items
 ----------
 
-The tile signs off (run r09). The top's whole sign-off run (run r12) fails
-on the following, each listed in ``signoff/pending`` with its next step, so
-the views above come from a layout that is not signed off:
-
-============================== ============================================
-item                           figure (run r12)
-============================== ============================================
-setup, func, SS                -9.7 ps, 1 endpoint (scan_in[0] into the band)
-hold, func and shift           -14.9 ps at FF (9 endpoints), -8.0 ps at SS,
-                               -7.3 ps at TT, scan paths into the centre
-port register skew, clk        59.7 ps at SS against 50 ps
-clock tree, pclk               3 registers on the port, no buffer between
-clock slew at TT               64.2 ps against 60 ps at 1 pin
-data slew                      2 pins over 320 ps at SS, worst 347.9 ps
-flat timing                    setup -11.4 ps at SS, hold -14.9 ps at FF;
-                               clk skew 99.1 ps, within the 100 ps bar
-record                         no sign-off record row for the top yet
-============================== ============================================
+The tile signs off (run r09) and passes ``signoff run --release`` in this
+revision. The top's whole sign-off run r14 ends in ``SIGNOFF PASS
+baddeck_fec``, and the project's own checks pass on it, so the views above
+come from a signed-off layout at each level. Not yet done are one ``make
+signoff`` from a clean checkout, which rebuilds both levels from the RTL, and
+the top's release run that follows it. Two faults of the decoding rule from
+the second review round (design review R14 and R15) are open, and the RTL
+implements the rule as the specification states it.

@@ -22,6 +22,8 @@ r09 tile, hold margin 16 ps   fec_tile    sign-off     +12.5    0.0       +9.9  
 r10 top, clock by groups      baddeck_fec global route -34.7    -204.6    -28.8     0          not run      3,442+584   n/a        stopped in routing [1]_
 r11 top, balanced on routes   baddeck_fec sign-off     +12.2    0.0       -26.3     0          6 / 0        3,287+249   611, 683   5,183 um2, 63.5% [1]_
 r12 top, calibrated balance   baddeck_fec sign-off     -9.7     -9.7      -14.9     0          7 / 0        6,058+19    560, 676   5,392 um2, 63.6% [1]_
+r13 top, heads at their pins  baddeck_fec sign-off     +9.7     0.0       +0.7      0          6 / 0        6,998+101   564, 679   5,462 um2, 63.6% [1]_
+r14 r13 with slew, skew ECO   baddeck_fec sign-off     +9.7     0.0       +0.7      0          6 / 0        6,998+101   564, 679   5,462 um2, 63.6% [1]_
 === ========================= =========== ============ ======== ========= ========= ========== ============ =========== ========== ====================
 
 Hold is the worst hold slack at FF. DRC gives the router's markers, then the
@@ -29,12 +31,13 @@ markers of the sign-off deck in classes beyond a stock block's (r08: M6.W.2
 2,160 and V7.M7.EN.1 357); 0 means that the deck's check passed. Hold buffers
 are those that the clock tree stage and the global route stage added. The
 clock column gives the mean arrival of clk at the level's registers at SS,
-from sign-off's clock report (r11: the port registers, from the flow's final
-report), and at the top also the latest arrival at any register, tiles'
-registers included, from the flat check. r11's slack is the flow's final
-report; its router markers were mended in the ECO stage, as were r12's.
-r12's slack and hold are sign-off's; its setup miss is a scan input, and the
-exchange request meets setup by 5.5 ps. "not kept" marks a
-figure whose log was overwritten by a later run.
+from sign-off's clock report (r11 to r13: the port registers, from the
+flow's final report), and at the top also the latest arrival at any
+register, tiles' registers included, from the flat check. r11's slack is the
+flow's final report; its router markers were mended in the ECO stage, as
+were r12's and r13's. The slack and hold of r12 and r13 are sign-off's; r12's
+setup miss is a scan input, and the exchange request meets setup by 5.5 ps
+in r12 and 9.7 ps in r13. "not kept" marks a figure whose log was
+overwritten by a later run.
 
 .. [1] Top utilization counts the sixteen tiles and three SRAMs as macros.
