@@ -35,9 +35,10 @@ from sign-off's clock report (r11 to r13: the port registers, from the
 flow's final report), and at the top also the latest arrival at any
 register, tiles' registers included, from the flat check. r11's slack is the
 flow's final report; its router markers were mended in the ECO stage, as
-were r12's and r13's. The slack and hold of r12 and r13 are sign-off's; r12's
-setup miss is a scan input, and the exchange request meets setup by 5.5 ps
-in r12 and 9.7 ps in r13. "not kept" marks a figure whose log was
+were those of r12 and r13. The slack and hold of r12 to r14 are sign-off's;
+r12's setup miss is a scan input, and the exchange request meets setup by
+5.5 ps in r12 and 9.7 ps in r13 and r14. r14 is r13's routed database
+through the ECO stage again, and signs off the top. "not kept" marks a figure whose log was
 overwritten by a later run.
 
 .. [1] Top utilization counts the sixteen tiles and three SRAMs as macros.
