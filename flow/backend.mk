@@ -136,22 +136,32 @@ top-hold-buffers: $(HOLD_STAGES:%=$(TOP_OUT)/reports/hold_buffers_%.txt)
 $(TOP_OUT)/reports/hold_buffers_%.txt: $(TOP_OUT)/%.odb flow/check/hold_buffers.tcl
 	DATABASE=$< $(OPENROAD) flow/check/hold_buffers.tcl > $@.log 2>&1 && grep -v '^\[' $@.log > $@
 
-# sign-off of both levels, the top even when the tile fails
-signoff-run: tile-final tile-final-views top-final top-final-views
-	@status=0; \
-	$(SIGNOFF) run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TILE) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || status=1; \
-	exit $$status
+# sign-off of each level once it is built
+.PHONY: signoff-tile signoff-top
+signoff-tile: tile-final tile-final-views
+	$(SIGNOFF) run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TILE)
+signoff-top: top-final top-final-views
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
 
-# the project's own checks on the final layout and the RTL, and their bad inputs
+# both levels, the top even when the tile fails
+signoff-run:
+	@$(MAKE) --no-print-directory -k signoff-tile signoff-top
+
+# The project's own checks on the final layout and the RTL, and their bad
+# inputs. The layout's checks read the netlists as the flow left them.
+CHECKS_RTL := xprop exchange-latency workload-figures-rtl
+CHECKS_LAYOUT := tile-final-check top-final-check scan-tile scan-top flat-timing workload-figures-netlist
+CHECKS_BAD_RTL := xprop-bad exchange-latency-bad exchange-clear-bad workload-figures-bad
+CHECKS_BAD_LAYOUT := flow-check-bad scan-bad flat-timing-bad flat-spef-bad
 .PHONY: checks checks-bad
-checks: tile-final-check top-final-check scan-tile scan-top flat-timing xprop exchange-latency workload-figures-rtl workload-figures-netlist
-checks-bad: flow-check-bad scan-bad flat-timing-bad flat-spef-bad xprop-bad exchange-latency-bad exchange-clear-bad workload-figures-bad
+checks: $(CHECKS_LAYOUT) $(CHECKS_RTL)
+checks-bad: $(CHECKS_BAD_LAYOUT) $(CHECKS_BAD_RTL)
 
-# every part runs even when an earlier one fails
+# Every part runs even when an earlier one fails. Under make -j, the tile's
+# sign-off and the RTL's checks run beside the top's flow, and the layout's
+# checks beside the top's sign-off.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory -k checks-bad || status=1; \
+	$(MAKE) --no-print-directory -k signoff-tile top-final top-final-views $(CHECKS_RTL) $(CHECKS_BAD_RTL) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-top $(CHECKS_LAYOUT) $(CHECKS_BAD_LAYOUT) || status=1; \
 	exit $$status
