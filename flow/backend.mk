@@ -157,11 +157,20 @@ CHECKS_BAD_LAYOUT := flow-check-bad scan-bad flat-timing-bad flat-spef-bad
 checks: $(CHECKS_LAYOUT) $(CHECKS_RTL)
 checks-bad: $(CHECKS_BAD_LAYOUT) $(CHECKS_BAD_RTL)
 
-# Every part runs even when an earlier one fails. Under make -j, the tile's
-# sign-off and the RTL's checks run beside the top's flow, and the layout's
-# checks beside the top's sign-off.
+# Every part runs even when an earlier one fails. The tile's sign-off and
+# the RTL's checks run beside the top's flow, and the layout's checks beside
+# the top's sign-off, each make at a fixed number of jobs. If the flow fails,
+# the rest runs one part after another.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k signoff-tile top-final top-final-views $(CHECKS_RTL) $(CHECKS_BAD_RTL) || status=1; \
-	$(MAKE) --no-print-directory -k signoff-top $(CHECKS_LAYOUT) $(CHECKS_BAD_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory -j2 -k signoff-tile top-final top-final-views & flow=$$!; \
+	$(MAKE) --no-print-directory -j2 -k $(CHECKS_RTL) $(CHECKS_BAD_RTL) || status=1; \
+	if wait $$flow; then \
+	  $(MAKE) --no-print-directory -k signoff-top & top=$$!; \
+	  $(MAKE) --no-print-directory -j2 -k $(CHECKS_LAYOUT) $(CHECKS_BAD_LAYOUT) || status=1; \
+	  wait $$top || status=1; \
+	else \
+	  status=1; \
+	  $(MAKE) --no-print-directory -k signoff-top $(CHECKS_LAYOUT) $(CHECKS_BAD_LAYOUT); \
+	fi; \
 	exit $$status
