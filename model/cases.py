@@ -777,7 +777,6 @@ class ScriptedTile(Window):
         self.planned.append((flight, pattern))
 
     def step(self, cycle):
-        state = self.state
         tile = self.tile
         output = tile.output
         self.outputs.append(None if output is None else (output.tile, output.index, output.round, output.flip))
@@ -808,11 +807,7 @@ class ScriptedTile(Window):
                 updates.append(self.commit(tile, flight, cycle, pushes))
         tile.flights = [flight for flight in tile.flights if flight.commit > cycle]
 
-        stale = state.apply(message) if message is not None else None
-        for update in updates:
-            update()
-        if message is not None:
-            state.stale[message.target] = stale
+        self.deliver(cycle, [] if message is None else [message], updates)
 
         # every cycle is allowed a grant but the last, which empties the exchange
         granted = cycle < WINDOW - 1 and tile.output is not None and not tile.grant

@@ -14,9 +14,11 @@ import fec
 import frame
 import gf
 import params
+import window
 from params import P, local_module
 
 component_code = local_module("code")
+PER_TILE = P["COMPONENTS_PER_TILE"]
 ROOT = Path(__file__).resolve().parent.parent
 
 
@@ -107,6 +109,89 @@ def test_window_corrects_a_single_error():
     assert item.residual() == 0
 
 
+def arrivals(item):
+    window = item.result.window
+    return sorted(((message.arrival, message.source, message.target, message.round, message.event)
+                   for message in window.messages if message.arrival >= 0))
+
+
+def message_to(component, round_, flip=1):
+    return window.Message(-1, component ^ round_, component // PER_TILE, component % PER_TILE, round_, flip, -1)
+
+
+def test_stand_back_events():
+    state = window.State([0] * 256, [0] * 256, [0] * 256, [[] for _ in range(256)])
+    deliver = window.Window(state, 4).deliver
+    # 0x35 is the higher end in round 0x20 and the lower end in round 0x40
+    owner = 0x35
+    state.flips[owner] = [0x20, 0x40]
+
+    deliver(0, [message_to(owner, 0x20)], [])
+    assert state.standing[owner] == {0x20} and state.suspended(owner)
+    deliver(1, [message_to(owner, 0x07, flip=0), message_to(owner ^ 0x80, 0x09)], [])
+    assert state.suspended(owner)
+    deliver(2, [message_to(owner, 0x40)], [])
+    assert state.retry[owner] and not state.suspended(owner)
+    deliver(3, [message_to(owner, 0x20)], [])
+    assert state.standing[owner] == set() and state.retry[owner]
+
+    # a message acts after a commit in the same cycle
+    def commit():
+        state.standing[owner].clear()
+        state.retry[owner] = 0
+    deliver(4, [message_to(owner, 0x20)], [commit])
+    assert state.standing[owner] == {0x20} and not state.retry[owner] and state.suspended(owner)
+    deliver(5, [message_to(owner, 0x40)], [commit])
+    assert state.standing[owner] == set() and state.retry[owner]
+
+
+def test_seed_10022_decodes_again_over_its_own_stand_back():
+    item = cases.random_frame(10022)
+    item.run()
+    assert item.residual() == 0
+    assert item.result.failed_components == 0
+    events = {}
+    for cycle, source, target, round_, event in arrivals(item):
+        events.setdefault((source, target, round_), []).append((cycle, event))
+    # 171 is the lower end of bit (171, 239) and the higher end of bit (153, 171)
+    [(retry, retry_event)] = events[(239, 171, 0x44)]
+    [(stand, stand_event)] = events[(153, 171, 0x32)]
+    assert (retry_event, stand_event) == ("retry", "stand")
+    assert any(issue > max(retry, stand) for issue in item.result.window.issues[171])
+    assert [event for _, event in events[(171, 239, 0x44)]] == ["stand", "lapse"]
+
+
+def test_seed_10070_keeps_its_stand_back_over_another_round():
+    item = cases.random_frame(10070)
+    item.run()
+    assert item.residual() == 0
+    assert item.result.failed_components == 0
+    to_205 = [entry for entry in arrivals(item) if entry[2] == 205]
+    stand = next(entry for entry in to_205 if entry[3] == 0x84 and entry[4] == "stand")
+    lapse = next(entry for entry in to_205 if entry[3] == 0x84 and entry[4] == "lapse")
+    assert (stand[1], lapse[1]) == (73, 73)
+    assert any(entry[3] == 0xa4 and stand[0] < entry[0] < lapse[0] for entry in to_205)
+    assert not any(stand[0] < issue <= lapse[0] for issue in item.result.window.issues[205])
+
+
+# 186 stands back on 0xdf but is bound to decode again by its crossing with 212 on 0x6e, so it
+# flips 0xdf again in step with 101 and the two cross a second time
+def test_seed_10005_crosses_again_when_bound_to_decode_again():
+    item = cases.random_frame(10005)
+    item.run()
+    assert item.residual() == 1
+    out_bits = fec.as_bits(item.result.words)
+    wrong = [(int(frame.END_A[word, lane]), int(frame.END_B[word, lane]), int(word) + 1)
+             for word, lane in np.argwhere(out_bits != item.sent)]
+    assert sorted(wrong[0][:2]) == [101, 186] and wrong[0][2] == 0xdf
+    events = [entry for entry in arrivals(item) if entry[2] == 186]
+    assert any(entry[1:] == (101, 186, 0xdf, "stand") for entry in events)
+    assert any(entry[1:] == (212, 186, 0x6e, "retry") for entry in events)
+    flips = [source for _, source, messages in item.result.window.commits
+             if source in (101, 186) and any(message.round == 0xdf for message in messages)]
+    assert sorted(flips) == [101, 101, 186, 186]
+
+
 def case_frames():
     folder = ROOT / "tests" / "cases"
     names = sorted(path.name for path in folder.iterdir() if (path / "frames.hex").exists()) \
@@ -167,10 +252,22 @@ def test_other_chien_parallelism(tmp_path, chien_p):
     package = tmp_path / "fec_pkg.sv"
     package.write_text(changed)
     environment = dict(os.environ, FEC_PACKAGE=str(package))
-    run = subprocess.run([sys.executable, str(ROOT / "model" / "fec.py"), "--case", str(ROOT / "tests" / "cases" / "erasures")],
+    trace = tmp_path / "erasures.trace"
+    run = subprocess.run([sys.executable, str(ROOT / "model" / "fec.py"), "--case", str(ROOT / "tests" / "cases" / "erasures"),
+                          "--trace", str(trace)],
                          env=environment, capture_output=True, text=True, cwd=ROOT)
-    # the invariant holds at every parallelism, and the timing changes the outcome of some frames
+    # the invariant holds at every parallelism, and every result takes the changed latency
     assert "Traceback" not in run.stderr, run.stderr
     frames = [line for line in run.stdout.splitlines() if line.startswith("frame ")]
     assert len(frames) == 4
-    assert any("MISMATCH" in line for line in frames), run.stdout
+    latency = P["DECODE_FIXED_DEPTH"] + -(-255 // chien_p)
+    issued = {}
+    latencies = set()
+    for line in trace.read_text().splitlines():
+        fields = line.split()
+        if len(fields) > 4 and fields[1].startswith("t") and fields[2] in ("issue", "commit", "discard"):
+            if fields[2] == "issue":
+                issued[fields[4]] = int(fields[0])
+            else:
+                latencies.add(int(fields[0]) - issued.pop(fields[4]))
+    assert latencies == {latency}

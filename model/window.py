@@ -15,6 +15,7 @@ QUEUE_DEPTH = P["QUEUE_DEPTH"]
 FLIP_LIST_SIZE = P["FLIP_LIST_SIZE"]
 WINDOW = P["WINDOW"]
 MAX_PASSES = P["MAX_PASSES"]
+STAND_BACK_EVENTS = {"stand": "stand_back", "lapse": "stand_back_lapse", "retry": "retry"}
 
 
 @dataclass
@@ -27,6 +28,7 @@ class Message:
     flip: int
     commit: int
     arrival: int = -1
+    event: str = None
 
     @property
     def target(self):
@@ -69,6 +71,8 @@ class State:
         self.parity = [int(v) for v in parity]
         self.slots = [list(row) + [0] * (SLOTS - len(row)) for row in slots]
         self.stale = [0] * COMPONENTS
+        self.retry = [0] * COMPONENTS
+        self.standing = [set() for _ in range(COMPONENTS)]
         self.flips = [[] for _ in range(COMPONENTS)]
 
     def dirty(self, component):
@@ -82,19 +86,41 @@ class State:
         self.s3[component] ^= gf.CUBE[round_]
         self.parity[component] ^= 1
 
+    def suspended(self, component):
+        return bool(self.stale[component] or (self.standing[component] and not self.retry[component]))
+
+    # A flip of a listed round means that the two ends crossed. The higher end stands back on
+    # that round until the lower end flips it again, and the lower end is bound to decode again.
     def apply(self, message):
         component = message.target
-        # the higher end of a bit that it has flipped itself stands back, so that
-        # two ends whose flips crossed do not collide again in the next pass
-        higher = component > component ^ message.round
-        stale = int(bool(message.flip and higher and message.round in self.flips[component]))
+        event = None
+        if message.flip and message.round in self.flips[component]:
+            if component < component ^ message.round:
+                event = "retry"
+            elif message.round in self.standing[component]:
+                event = "lapse"
+            else:
+                event = "stand"
         if message.flip:
             self.toggle_syndrome(component, message.round)
         slots = self.slots[component]
         for slot in range(SLOTS):
             if slots[slot] == message.round:
                 slots[slot] = 0
-        return stale
+        return event
+
+    # after the commits of the cycle, which clear the stand-backs and the retry bit
+    def settle(self, message, event):
+        component = message.target
+        self.stale[component] = 0
+        if event == "retry":
+            self.retry[component] = 1
+        elif event == "lapse":
+            self.standing[component].discard(message.round)
+        elif event == "stand" and message.round in self.flips[component]:
+            self.standing[component].add(message.round)
+        if not self.standing[component] <= set(self.flips[component]):
+            raise AssertionError(f"component {component} stands back on a round that it does not list")
 
 
 def toggled(rounds, changes):
@@ -136,7 +162,6 @@ class Window:
         return self
 
     def step(self, cycle):
-        state = self.state
         self.measure_queues(cycle)
 
         # pass sequencer
@@ -171,21 +196,7 @@ class Window:
                     updates.append(self.commit(tile, flight, cycle, pushes[tile.number]))
             tile.flights = [flight for flight in tile.flights if flight.commit > cycle]
 
-        # incoming messages and commits both apply
-        stale = {}
-        for tile in self.tiles:
-            message = tile.inbox
-            if message is not None:
-                stale[message.target] = state.apply(message)
-                message.arrival = cycle
-                self.log(cycle, f"t{tile.number:x} apply {message.describe()} stale={stale[message.target]}")
-                self.stats["stand_back"] += stale[message.target]
-        for update in updates:
-            update()
-
-        # a message decides the stale bit over a commit in the same cycle
-        for component, value in stale.items():
-            state.stale[component] = value
+        self.deliver(cycle, [tile.inbox for tile in self.tiles if tile.inbox is not None], updates)
 
         # centre arbitration on the registers at the start of the cycle
         centre = [None] * TILES
@@ -215,13 +226,28 @@ class Window:
         if cycle == WINDOW - 1:
             self.flush(cycle)
 
+    # incoming messages and commits both apply, and a message acts on the stand-back state after
+    # a commit in the same cycle
+    def deliver(self, cycle, messages, updates):
+        state = self.state
+        events = [(message, state.apply(message)) for message in messages]
+        for update in updates:
+            update()
+        for message, event in events:
+            state.settle(message, event)
+            message.arrival = cycle
+            message.event = event
+            self.log(cycle, f"t{message.tile:x} apply {message.describe()} {event or ''}".rstrip())
+            if event is not None:
+                self.stats[STAND_BACK_EVENTS[event]] += 1
+
     def sequence(self, tile, cycle):
         state = self.state
         if tile.passes >= self.pass_limit:
             return
         index = tile.pointer
         component = tile.number * PER_TILE + index
-        if not state.dirty(component) or state.stale[component]:
+        if not state.dirty(component) or state.suspended(component):
             self.stats["skip"] += 1
             self.advance(tile)
             return
@@ -314,6 +340,8 @@ class Window:
             state.slots[component] = [0] * SLOTS
             state.flips[component] = new_list
             state.stale[component] = 0
+            state.retry[component] = 0
+            state.standing[component].clear()
         return update
 
     def measure_queues(self, cycle):

@@ -131,7 +131,6 @@ class TileWindow(window.Window):
         return window.Message(-1, -1, self.number, index, round_, flip, -1)
 
     def step(self, cycle):
-        state = self.state
         tile = self.tile
         output = tile.output
         self.outputs.append(None if output is None else
@@ -161,12 +160,7 @@ class TileWindow(window.Window):
                 updates.append(self.commit(tile, flight, cycle, pushes))
         tile.flights = [flight for flight in tile.flights if flight.commit > cycle]
 
-        stale = state.apply(message) if message is not None else None
-        for update in updates:
-            update()
-        if message is not None:
-            state.stale[message.target] = stale
-            self.stats["stand_back"] += stale
+        self.deliver(cycle, [] if message is None else [message], updates)
 
         granted = self.allow[cycle] and tile.output is not None and not tile.grant
         tile.inbox = self.choose_message(cycle)
