@@ -43,6 +43,8 @@ RULES = {
     "double_commit_l0": "double commit with l = 0",
     "double_commit_retried": "double commit retried",
     "stand_back": "higher end stands back after a crossing",
+    "retry": "lower end bound to decode again",
+    "stand_back_lapse": "stand-back ended by the lower end's next flip",
     "resolve_flip": "resolution against flip",
     "wait_pipeline": "wait, still in flight",
     "discard_fliplist": "discard, flip list full",
@@ -432,39 +434,120 @@ def conflicts_case():
                 break
         else:
             raise RuntimeError(f"conflict variant {variant} fired no directed rule set")
-    frames += [commit_cycle_frame(4), retry_stand_back_frame()]
+    frames += [commit_cycle_frame(4), crossed_roles_frame(), other_round_frame(), lapse_frame()]
     return frames
 
 
-# The lower end's second flip of a crossed round sets the higher end's stale bit again, because
-# the higher end still lists the round. Here the higher end is still dirty and is never decoded
-# again, which a rule that cleared the stale bit on that flip would change.
-def retry_stand_back_frame():
-    for seed in range(10037, 10100):
+def arrivals(window):
+    return sorted((message for message in window.messages if message.arrival >= 0),
+                  key=lambda message: (message.arrival, message.serial))
+
+
+def first_issue_after(window, component, cycle):
+    return next((issue for issue in window.issues.get(component, []) if issue > cycle), None)
+
+
+# A component that is the lower end of one crossed bit and the higher end of another is bound to
+# decode again over its own stand-back. Its second flip corrects the first bit and ends the
+# partner's stand-back there. With one stale bit for both roles, both ends of the first bit
+# stayed stale and the bit stayed wrong.
+def crossed_roles_frame():
+    for seed in range(10022, 10100):
         item = random_frame(seed)
         item.run()
+        if item.residual():
+            continue
         window = item.result.window
-        state = window.state
-        flipped = set()
-        standing = {}
-        for message in sorted(window.messages, key=lambda message: (message.arrival, message.serial)):
-            if message.arrival < 0:
+        messages = arrivals(window)
+        for stand in messages:
+            if stand.event != "stand":
                 continue
-            bit = (message.source, message.target, message.round)
-            retry = message.flip and bit in flipped
-            if message.flip:
-                flipped.add(bit)
-            if retry and message.source < message.target and message.round in state.flips[message.target]:
-                standing[message.target] = message
-            else:
-                standing.pop(message.target, None)
-        for target, message in sorted(standing.items()):
-            if state.stale[target] and state.dirty(target):
-                item.notes.append(f"component {target} stands back again on the second flip of round "
-                                  f"{message.round} from {message.source} in cycle {message.arrival}, "
-                                  f"and stays dirty")
+            owner = stand.target
+            for retry in messages:
+                if retry.event != "retry" or retry.target != owner:
+                    continue
+                issue = first_issue_after(window, owner, max(stand.arrival, retry.arrival))
+                if issue is None:
+                    continue
+                for lapse in messages:
+                    if lapse.event == "lapse" and lapse.source == owner and lapse.round == retry.round \
+                            and lapse.commit == issue + DECODE_LATENCY:
+                        item.notes.append(
+                            f"component {owner} stands back on round {stand.round:02x} in cycle {stand.arrival} "
+                            f"and is bound to decode again by round {retry.round:02x} in cycle {retry.arrival}; it "
+                            f"decodes again in cycle {issue}, and its second flip of {retry.round:02x} ends the "
+                            f"stand-back of {lapse.target} in cycle {lapse.arrival}")
+                        return item
+    raise RuntimeError("no component decoded again over its own stand-back")
+
+
+# A stand-back outlasts a message of another round and ends with the lower end's second flip. When
+# any message ended it, the two ends decoded again in step and crossed again.
+def other_round_frame():
+    for seed in range(10070, 10150):
+        item = random_frame(seed)
+        item.run()
+        if item.residual():
+            continue
+        messages = arrivals(item.result.window)
+        for stand in messages:
+            if stand.event != "stand":
+                continue
+            owner = stand.target
+            lapse = next((message for message in messages if message.event == "lapse" and message.target == owner
+                          and message.round == stand.round and message.arrival > stand.arrival), None)
+            if lapse is None:
+                continue
+            other = next((message for message in messages if message.target == owner
+                          and message.round != stand.round and stand.arrival < message.arrival < lapse.arrival), None)
+            if other is None:
+                continue
+            kind = "flip" if other.flip else "resolution"
+            item.notes.append(f"component {owner} stands back on round {stand.round:02x} in cycle {stand.arrival}, "
+                              f"keeps it over the {kind} of round {other.round:02x} from {other.source} in cycle "
+                              f"{other.arrival}, and the second flip from {lapse.source} ends it in cycle "
+                              f"{lapse.arrival}")
+            return item
+    raise RuntimeError("no stand-back outlasted a message of another round")
+
+
+# A third component flips a correct bit of a component that stands back, and only the lower end's
+# second flip lets that component decode again and flip the bit back. A stand-back that outlasted
+# that flip left the bit wrong.
+def lapse_frame():
+    for seed in range(41063, 41200):
+        item = random_frame(seed, errors=150)
+        item.run()
+        window = item.result.window
+        messages = arrivals(window)
+        for lapse in messages:
+            if lapse.event != "lapse":
+                continue
+            owner = lapse.target
+            stand = max((message for message in messages if message.event == "stand" and message.target == owner
+                         and message.round == lapse.round and message.arrival < lapse.arrival),
+                        key=lambda message: message.arrival, default=None)
+            if stand is None:
+                continue
+            issue = first_issue_after(window, owner, lapse.arrival)
+            for other in messages:
+                if other.target != owner or not other.flip or other.round == lapse.round \
+                        or not stand.arrival < other.arrival < lapse.arrival:
+                    continue
+                word, lane = Frame.place(owner, other.source)
+                if item.data[word, lane] != item.sent[word, lane]:
+                    continue
+                back = [message for message in window.messages if message.source == owner
+                        and message.round == other.round and message.commit == (issue or 0) + DECODE_LATENCY]
+                if issue is None or not back or item.residual():
+                    continue
+                item.notes.append(
+                    f"component {owner} stands back on round {stand.round:02x} in cycle {stand.arrival} and "
+                    f"takes a wrong flip of round {other.round:02x} from {other.source} in cycle {other.arrival}; "
+                    f"the second flip from {lapse.source} ends the stand-back in cycle {lapse.arrival}, and "
+                    f"{owner} decodes again in cycle {issue} and flips {other.round:02x} back")
                 return item
-    raise RuntimeError("no higher end stood back again on the lower end's second flip")
+    raise RuntimeError("no component decoded again after its stand-back ended")
 
 
 # At pass limit 1 no later pass repairs a flip that a component fails to drop, when the partner's
