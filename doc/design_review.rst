@@ -238,8 +238,10 @@ frames with E errors, half of them flagged, and 30 further flags at pass limit
 4 (``cases.random_frame(seed, errors=E)``). Crossings in two tiles and in one,
 a resolution against a flip, the queue rule under contention and the commit
 deadline held, and the model's invariant held in each of more than 3,000
-frames. R14 and R15 are faults of the decoding rule and stay open, because
-the RTL is frozen and implements the rule as it stands.
+frames. R14 and R15 are faults of the decoding rule. Their fix is in the
+design specification (Stand-back) and the reference model. The tile's RTL
+still implements the former rule, so it differs from the model on the bench
+run ``conflicts`` (frames 5 and 6) until it is changed.
 
 .. list-table::
    :header-rows: 1
@@ -264,17 +266,26 @@ the RTL is frozen and implements the rule as it stands.
        ends stale, 9 of the kind of R15, 3 crossed in the last pass. At
        E = 100, 300 frames end with 49 wrong bits, 19 with both ends stale.
      - high
-     - Open. Proposed: keep the stand-back for each round, and let an
-       obligation to decode again override it, set when a flip of a listed
-       round reaches the lower end and held until that end's next commit.
-       Trial variants of the model cut the 31 wrong bits to 20, and to 16
-       when a stand-back also outlasts messages of other rounds (R15), with
-       the invariant intact. The change needs the rule in the model measured
-       again at the workload's error rates, the tile's RTL, the bench runs
-       with a directed case from seed 10022, and a new run of the tile's
-       layout. The design specification notes the fault under Open faults.
-     - Reference model at E = 40, seeds 10000 to 10599 (31 wrong bits in 27
-       frames, reproduced for this entry), and at E = 100, 300 frames.
+     - The stale bit now marks only a discarded result. A component stands
+       back on each crossed round separately, in one bit per flip-list entry,
+       and a retry bit, set when a flip of a listed round reaches the lower
+       end and held until that end's next commit, overrides its stand-backs.
+       Seed 10022 ends correct: 171 is bound to decode again in cycle 26,
+       decodes again in cycle 47 over its stand-back on 0x32, and its second
+       flip of 0x44 ends 239's stand-back in cycle 72. With R15, seeds 10000
+       to 10599 at E = 40 end with 16 wrong bits in 14 frames, against 31 in
+       27, and FAILED_COMPONENTS sums to 30 against 60. Seeds 20000 to 20299
+       at E = 100 end with 32 wrong bits in 29 frames, against 49 in 44, and
+       FAILED_COMPONENTS sums to 62 against 96. The mean number of decodes
+       per frame is 66.8 against 66.9 at E = 40 and 129.2 against 129.4 at
+       E = 100, and every tile uses all four passes under both rules. The
+       invariant held in every frame. The wrong bits that remain are
+       described in the design specification (Residual errors). The tile's
+       RTL, its bench runs and its layout are still to be redone.
+     - Bench run ``conflicts``, frame 5 (seed 10022, E = 40), which ends
+       with one wrong bit under the former rule; the model's tests of the
+       rule's events and of seed 10022; reference model at E = 40, seeds
+       10000 to 10599, and at E = 100, seeds 20000 to 20299.
    * - R15
      - A message of another round lifts a stand-back, and the two ends cross
        again. Seed 10070, E = 40: components 73 (tile 4) and 205 (tile 12),
@@ -286,11 +297,20 @@ the RTL is frozen and implements the rule as it stands.
        10005 repeats it: 186 stands back on 0xdf in cycle 60, and a flip from
        212 clears it in cycle 61. 9 of R14's 31 wrong bits are of this kind.
      - medium
-     - Open, with R14. Proposed: a stand-back lapses only on the partner's
-       next flip of that round, on the component's own commit, or on an
-       obligation to decode again. Needs the same model, RTL, bench and
-       layout work as R14.
-     - Reference model, seeds 10070 and 10005 at E = 40.
+     - A stand-back ends only on the partner's next flip of its round or on
+       the component's own commit, and has no effect while the retry bit of
+       R14 is set. Seed 10070 ends correct: 205 keeps its stand-back over
+       the resolution of 0xa4 in cycle 37, and 73's second flip of 0x84 ends
+       it in cycle 80. Seed 10005 keeps its wrong bit. The flip of 0x6e from
+       212 reaches 186 as the lower end in cycle 61 and binds it to decode
+       again, which overrides its stand-back on 0xdf, so 186 and 101 both
+       decode 0xdf again and cross a second time, committing in cycles 94
+       and 97. 10 of the 16 wrong bits left at E = 40 are of this kind.
+     - Bench run ``conflicts``, frame 6 (seed 10070, E = 40), which ends
+       with one wrong bit under the former rule, and frame 7 (seed 41063,
+       E = 150), in which 172 decodes again only after its stand-back on
+       0xd1 ends and flips back a wrong flip of 0x7d from 209; the model's
+       tests of seeds 10070 and 10005.
    * - R16
      - The flush drops messages whose syndromes the failed count still
        reads. Without contention a commit in cycle k reaches the other end at
@@ -323,14 +343,13 @@ the RTL is frozen and implements the rule as it stands.
        from the model in 3 of 300 frames at E = 40: seeds 10037, 10074 and
        10183 end with no wrong bit against 1, 2 and 1 in the model.
      - medium
-     - The consistency text now states the implemented rule: the second
-       flip sets the stale bit again, and the higher end stays stale until a
-       later message or commit clears it. Clearing it instead belongs to the
-       open change of R14.
-     - Bench run ``conflicts``, frame 5 (seed 10037, E = 40, added for this
-       entry): 194 stands back again on 93's second flip of 0x9f in cycle 84
-       and stays dirty. The text's former reading changes this frame's
-       output in the model, and no earlier case tells the two apart.
+     - With the fix of R15 the lower end's second flip of a round ends the
+       higher end's stand-back on that round. The design specification
+       (Stand-back) gives the rule once, as a table of events.
+     - Bench run ``conflicts``, frame 7 (seed 41063, E = 150): a stand-back
+       that the second flip did not end leaves one wrong bit in the model.
+       No frame of seeds 10000 to 10599 at E = 40 tells the two readings
+       apart.
    * - R18
      - A commit in window cycle 249 pushes its messages at the edge at which
        the exchange is emptied, and such commits occur (seeds 4, 6, 7 and 11

@@ -182,13 +182,14 @@ Decode bank and window
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The decode bank holds the same fields for the frame being decoded, and for
-each component a stale bit. When the last word of a good frame has been
-added (the tile saw *last* in cycle T + 3), the decode bank is loaded from the
-receive bank at the end of cycle T + 4, every stale bit is cleared, and the
-flip lists of the new decode bank are emptied. The decode window then runs for
-``WINDOW`` = 250 cycles, window cycle 0 being cycle T + 5. The state that a
-cycle reads is the register value at its start, that is, after every update at
-the end of the previous cycle.
+each component the skip state of the stand-back rule (a stale bit, a retry bit
+and six stand-back bits). When the last word of a good frame has been added
+(the tile saw *last* in cycle T + 3), the decode bank is loaded from the
+receive bank at the end of cycle T + 4, every bit of the skip state is
+cleared, and the flip lists of the new decode bank are emptied. The decode
+window then runs for ``WINDOW`` = 250 cycles, window cycle 0 being cycle
+T + 5. The state that a cycle reads is the register value at its start, that
+is, after every update at the end of the previous cycle.
 
 A component is *dirty* when S1, S3 or P is nonzero.
 
@@ -202,7 +203,7 @@ indices, starting at ``tile_index``, so tiles reach the components of a round
 with l = 0 at different times. In each window cycle c, while the pass count is
 below the frame's pass limit (``pass_limit``, from the CONTROL register):
 
-1. if component p is clean or stale, p advances (skip);
+1. if component p is clean or suspended (see Stand-back), p advances (skip);
 2. otherwise component p is issued if all of the following hold, and p
    advances; else the sequencer waits:
 
@@ -271,7 +272,7 @@ the end of cycle k:
 * one message per remaining action is pushed into the tile's queue, in action
   order: an erasure of value 0 is a resolution, an erasure of value 1 or an
   error root a flip;
-* the stale bit is cleared.
+* the stale bit, the retry bit and every stand-back bit are cleared.
 
 A discarded result changes nothing but the stale bit, which is set if no
 message reached the component between i and k and cleared otherwise.
@@ -285,11 +286,99 @@ Incoming messages
 A message for local index x with round d is applied at the end of the cycle in
 which it is in the tile's exchange input register: a flip adds d, d^3 and 1 to
 x's S1, S3 and P, and every message clears an erasure slot of x that holds d.
-A flip message sets x's stale bit when x is the higher-numbered end of the bit
-(bit msb(d) of x is 1) and d is in x's flip list of the decode bank at the
-start of the cycle. Every other message clears the stale bit. Messages and
-commits to the same component in one cycle both apply, and the message decides
-the stale bit.
+Its effect on x's skip state is given under Stand-back. Messages and commits
+to the same component in one cycle both apply.
+
+Stand-back
+~~~~~~~~~~
+
+Two ends of a bit cross when both commit the same flip before the other's
+message reaches them. Each end then applies the other's flip, so the bit is
+left as it was, and each finds the round already in its own flip list. The
+higher-numbered end of the bit then stands back on that round, and the
+lower-numbered end is bound to decode again. Of the two ends of a bit of
+round d, the higher end is the one whose component number {t, x} has bit
+msb(d) set.
+
+Each component of the decode bank holds the following skip state:
+
+=========== ==== ================================================================
+state       bits meaning
+=========== ==== ================================================================
+stale       1    the last result was discarded and no message has reached the
+                 component since that result was issued
+stand-back  6    one per flip-list entry: the component stands back on the round
+                 held in that entry
+retry       1    the component must decode again, whatever it stands back on
+=========== ==== ================================================================
+
+A component is *suspended* when its stale bit is 1, or when any of its
+stand-back bits is 1 and its retry bit is 0. The sequencer skips a suspended
+component.
+
+Every event below takes effect at the end of the cycle in which it occurs,
+together with the syndrome, erasure slot and flip-list updates of that cycle,
+so the sequencer sees it from the next cycle on. For a message, *listed* means
+that d is in x's flip list of the decode bank at the start of the cycle, and
+*standing on d* means that the stand-back bit of the entry that holds d is 1 at
+the start of the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - event in cycle c
+     - stale
+     - stand-back
+     - retry
+   * - decode bank load (end of T + 4), tile reset
+     - 0
+     - all 0
+     - 0
+   * - commit of x (c = k)
+     - 0
+     - all 0
+     - 0
+   * - discard of x (c = k)
+     - 1 if no message reached x in cycles i to k, else 0
+     - unchanged
+     - unchanged
+   * - resolution message for x, or flip message whose round is not listed
+     - 0
+     - unchanged
+     - unchanged
+   * - flip message, listed, x is the lower end
+     - 0
+     - unchanged
+     - 1
+   * - flip message, listed, x is the higher end, not standing on d
+     - 0
+     - entry of d set to 1
+     - unchanged
+   * - flip message, listed, x is the higher end, standing on d
+     - 0
+     - entry of d cleared
+     - unchanged
+
+A stand-back therefore ends only on the partner's next flip of its round or on
+the component's own commit, and it has no effect while the retry bit is 1. The
+retry bit holds until the component's next commit. A discard clears neither.
+
+When a commit or discard of x and a message for x fall in the same cycle, the
+commit or discard is applied first and the message second. So a retry bit or
+stand-back bit set by the message survives the commit's clearing, and the
+message clears the stale bit. The conditions *listed* and *standing on d* are
+still taken at the start of the cycle. A stand-back bit set in the cycle of a
+commit belongs to the entry that holds d after the commit, and the flip list
+keeps every round that a commit does not toggle in its entry. If that commit
+removes d from the list, the bit is not set, so a stand-back bit is never 1 on
+a free entry.
+
+One stand-back bit per flip-list entry is enough, because only the component's
+own commits write the list and every commit clears the bits. They are part of
+the component's decode bank state, written on a reset, a load, a commit or
+discard, or a message for the component. While the retry bit is 1 the stand-back bits do not affect the
+sequencer, and the commit that clears the retry bit clears them too.
 
 Consistency
 ~~~~~~~~~~~
@@ -301,28 +390,35 @@ equals the syndrome of its row in the output. Two ends that commit the same
 flip within an exchange latency of each other both apply the other's message,
 so the bit is left as it was and both syndromes return to their values before
 the two commits. No rule withdraws an entry, because a withdrawal made at one
-end and not the other breaks the invariant. Instead the higher-numbered end,
-which finds the round of the incoming flip in its own list, becomes stale, and
-only the lower-numbered end decodes again. Its flip corrects the bit. The
-higher end still lists the round, so the message of that flip sets its stale
-bit again, and the higher end stays stale until a later message or commit
-clears the bit. Without this, two lightly loaded tiles take the same number of
+end and not the other breaks the invariant. Instead the higher end stands back
+on the round and only the lower end decodes again. Its flip corrects the bit,
+because only the higher end then lists it, and the same message ends the
+stand-back. Without this, two lightly loaded tiles take the same number of
 cycles for every pass, so the same two ends cross again in every pass and the
-bit is never corrected. The same rule gives the lower-numbered end the last
-word when the two ends of a bit disagree.
+bit is never corrected. A message of another round does not end a stand-back,
+because the two ends would then decode again in step and cross again.
 
-Open faults
-~~~~~~~~~~~
+The stand-back is kept for each round, and the retry bit overrides it, because
+one component can be the lower end of one crossed bit and the higher end of
+another. With one bit for both roles, a stand-back on the second bit would also
+stop the component from decoding the first, on which its partner stands back,
+so neither end of the first bit would decode again. The same rule gives the
+lower-numbered end the last word when the two ends of a bit disagree.
 
-The stand-back rule leaves bits uncorrected at the workload's error rate. In
-the reference model, 600 random frames with 40 errors and 30 further flags at
-pass limit 4 (seeds 10000 to 10599) end with 31 wrong bits in 27 frames (4.5%).
-A component that is the lower end of one crossed bit and the higher end of
-another can be left standing back together with its partner, and a message for
-another round lifts a stand-back early, so that the two ends cross again. Both
-faults, the proposed change and what the change needs are recorded as R14 and
-R15 in *Design review*, section "Crossing and commit deadline rules". The rule
-above is the one that the model and the RTL implement.
+Residual errors
+~~~~~~~~~~~~~~~
+
+The rule leaves a few bits uncorrected at the workload's error rate. A
+component that is bound to decode again while it stands back on another round
+flips that round again, in step with its partner, so the two cross a second
+time. A component that crosses with three partners at once has lost its
+erasures with its first commit and cannot decode the three errors, and its
+partners stand back. A crossing in a tile's last pass is not decoded again.
+In the reference model, 600 random frames with 40 errors and 30 further flags
+at pass limit 4 (seeds 10000 to 10599) end with 16 wrong bits in 14 frames: 10
+of the first kind, 3 of the second and 3 of the third. 300 frames with 100
+errors (seeds 20000 to 20299) end with 32 wrong bits in 29 frames. The frames
+of the workload case end correct.
 
 Exchange port
 ~~~~~~~~~~~~~
@@ -568,8 +664,8 @@ The tile's reset clears its control state:
   count of results in flight;
 * the valid bits of the decode pipeline's stages and of the commit stages;
 * the queue's pointers and count and the output register's valid bit;
-* the erasure slot counts of the receive bank and the slot valid and stale
-  bits of the decode bank.
+* the erasure slot counts of the receive bank, and the slot valid bits and
+  the skip state (stale, retry and stand-back bits) of the decode bank.
 
 The syndromes and erasure slot rounds of both banks, both flip-list banks, the
 trackers, the sampled pass limit and the data fields of the boundary and
