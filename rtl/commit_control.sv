@@ -17,7 +17,7 @@ module commit_control
   input  logic [3:0]                          message_index,
   input  logic [7:0]                          message_round,
   input  logic                                message_flip,
-  input  logic                                message_stale,
+  input  logic                                message_higher,
 
   // result stage: the job's tracker and its flip list are copied
   input  logic                                lookup_valid,
@@ -43,6 +43,8 @@ module commit_control
   output logic [7:0]                          update_s3,
   output logic                                update_parity,
   output logic                                update_stale,
+  output logic                                update_retry,
+  output logic [FLIP_LIST_SIZE-1:0]           update_stand,
 
   output logic                                push_commit,
   output logic [2:0]                          push_kept,
@@ -54,7 +56,11 @@ module commit_control
   output logic [3:0]                          write_index,
   output logic [FLIP_LIST_SIZE-1:0][7:0]      write_entry,
   output logic [3:0]                          toggle_valid,
-  output logic [3:0][7:0]                     toggle_round
+  output logic [3:0][7:0]                     toggle_round,
+
+  // the message's round in the pending write
+  output logic                                toggle_message,
+  output logic [FLIP_LIST_SIZE-1:0]           added_stand
 );
 
   typedef struct packed {
@@ -166,6 +172,8 @@ module commit_control
   logic [7:0]                             flip_s1;
   logic [7:0]                             flip_s3;
   logic [2:0]                             kept;
+  logic [FLIP_LIST_SIZE-1:0]              list_match;
+  logic                                   moved;
 
   // deferred flip list write
   logic [3:0]                             write_keep;
@@ -174,6 +182,8 @@ module commit_control
   logic [FLIP_LIST_SIZE-1:0]              open;
   logic [FLIP_LIST_SIZE-1:0][2:0]         open_rank;
   logic [3:0][2:0]                        add_rank;
+  logic [3:0][FLIP_LIST_SIZE-1:0]         place;
+  logic [FLIP_LIST_SIZE-1:0]              message_place;
   logic [2:0]                             open_count;
   logic [2:0]                             add_count;
 
@@ -358,13 +368,25 @@ module commit_control
     end
   end
 
+  // A message in the commit cycle acts after the commit, so its stand-back and retry bits
+  // travel with the update. The stand-back stays on its entry unless the commit toggles the round.
+  always_comb begin
+    for (int e = 0; e < FLIP_LIST_SIZE; e++) begin
+      list_match[e] = list[e] == message_round;
+    end
+  end
+
+  assign moved = |(keep_flip & round_match);
+
   always_ff @(posedge clk) begin
     update_index <= index_q;
     update_apply <= commit;
     update_s1 <= flip_s1;
     update_s3 <= flip_s3;
     update_parity <= ^keep_flip;
-    update_stale <= touch ? message_stale : ~commit & ~touched_q;
+    update_stale <= ~touch & ~commit & ~touched_q;
+    update_retry <= hit & ~message_higher & (|list_match);
+    update_stand <= {FLIP_LIST_SIZE{hit & message_higher & ~moved}} & list_match;
   end
 
   // kept actions packed in order for the queue
@@ -418,12 +440,17 @@ module commit_control
     for (int j = 0; j < 4; j++) begin
       add_rank[j] = add_count;
       add_count = add_count + 3'(added[j]);
+      for (int e = 0; e < FLIP_LIST_SIZE; e++) begin
+        place[j][e] = open[e] & added[j] & (open_rank[e] == add_rank[j]);
+      end
     end
     for (int e = 0; e < FLIP_LIST_SIZE; e++) begin
       write_entry[e] = removed[e] ? 8'd0 : list[e];
+      message_place[e] = 1'b0;
       for (int j = 0; j < 4; j++) begin
-        if (open[e] && added[j] && open_rank[e] == add_rank[j]) begin
+        if (place[j][e]) begin
           write_entry[e] = round_q[j];
+          message_place[e] = message_place[e] | round_match[j];
         end
       end
     end
@@ -432,5 +459,12 @@ module commit_control
   assign write_index = index_q;
   assign toggle_valid = write_keep;
   assign toggle_round = round_q;
+  assign toggle_message = |(write_keep & round_match);
+
+  // The entry of a round that the write adds is known too late for the decode bank, so a
+  // stand-back on it is set one cycle later.
+  always_ff @(posedge clk) begin
+    added_stand <= {FLIP_LIST_SIZE{write_valid & hit & message_higher}} & message_place;
+  end
 
 endmodule

@@ -89,7 +89,7 @@ module fec_tile
   logic [ERASURE_SLOTS-1:0][7:0]  read_slot_round;
   logic [ERASURE_SLOTS-1:0]       read_slot_valid;
   logic [COMPONENTS_PER_TILE-1:0] dirty;
-  logic [COMPONENTS_PER_TILE-1:0] stale;
+  logic [COMPONENTS_PER_TILE-1:0] suspended;
   logic                           issue;
   logic [3:0]                     pointer;
 
@@ -115,6 +115,8 @@ module fec_tile
   logic [7:0]                     update_s3;
   logic                           update_parity;
   logic                           update_stale;
+  logic                           update_retry;
+  logic [FLIP_LIST_SIZE-1:0]      update_stand;
   logic                           push_commit;
   logic [2:0]                     push_kept;
   logic [3:0][7:0]                push_round;
@@ -124,14 +126,15 @@ module fec_tile
   logic [FLIP_LIST_SIZE-1:0][7:0] write_entry;
   logic [3:0]                     toggle_valid;
   logic [3:0][7:0]                toggle_round;
+  logic                           toggle_message;
+  logic [FLIP_LIST_SIZE-1:0]      added_stand;
   logic [FLIP_LIST_SIZE-1:0][7:0] list_read;
   logic [4:0]                     queue_count;
 
-  logic [4:0]                     dirty_count;
-  logic                           message_listed;
-  logic [7:0]                     message_component;
-  logic                           message_higher;
-  logic                           message_stale;
+  logic [4:0]                                         dirty_count;
+  logic [COMPONENTS_PER_TILE-1:0][FLIP_LIST_SIZE-1:0] message_entry;
+  logic [7:0]                                         message_component;
+  logic                                               message_higher;
 
   always_ff @(posedge clk) begin
     reset_q <= reset;
@@ -161,7 +164,7 @@ module fec_tile
     end
   end
 
-  // of the two ends of a bit, the higher-numbered one stands back after its own flip comes back
+  // of the two ends of a bit whose flips crossed, the higher-numbered one stands back
   assign message_component = {tile_index_q, message_index};
 
   always_comb begin
@@ -172,8 +175,6 @@ module fec_tile
       end
     end
   end
-
-  assign message_stale = message_flip & message_higher & message_listed;
 
   // window cycle 0 follows the load, two cycles after the last word is in the input register
   always_ff @(posedge clk) begin
@@ -248,7 +249,8 @@ module fec_tile
     .message_index  (message_index),
     .message_round  (message_round),
     .message_flip   (message_flip),
-    .message_stale  (message_stale),
+    .message_higher (message_higher),
+    .message_entry  (message_entry),
     .update_valid   (update_valid),
     .update_index   (update_index),
     .update_apply   (update_apply),
@@ -256,6 +258,10 @@ module fec_tile
     .update_s3      (update_s3),
     .update_parity  (update_parity),
     .update_stale   (update_stale),
+    .update_retry   (update_retry),
+    .update_stand   (update_stand),
+    .toggle_message (toggle_message),
+    .added_stand    (added_stand),
     .read_index     (pointer),
     .read_s1        (read_s1),
     .read_s3        (read_s3),
@@ -263,7 +269,7 @@ module fec_tile
     .read_slot_round(read_slot_round),
     .read_slot_valid(read_slot_valid),
     .dirty          (dirty),
-    .stale          (stale)
+    .suspended      (suspended)
   );
 
   tile_sequencer #(
@@ -277,7 +283,7 @@ module fec_tile
     .window_run  (window_run),
     .window_issue(window_issue),
     .dirty       (dirty),
-    .stale       (stale),
+    .suspended   (suspended),
     .queue_count (queue_count),
     .commit_valid(commit_valid),
     .commit_index(commit_index),
@@ -322,7 +328,7 @@ module fec_tile
     .message_index      (message_index),
     .message_round      (message_round),
     .message_flip       (message_flip),
-    .message_stale      (message_stale),
+    .message_higher     (message_higher),
     .lookup_valid       (lookup_valid),
     .lookup_job         (lookup_job),
     .list_read          (list_read),
@@ -341,6 +347,8 @@ module fec_tile
     .update_s3          (update_s3),
     .update_parity      (update_parity),
     .update_stale       (update_stale),
+    .update_retry       (update_retry),
+    .update_stand       (update_stand),
     .push_commit        (push_commit),
     .push_kept          (push_kept),
     .push_round         (push_round),
@@ -349,7 +357,9 @@ module fec_tile
     .write_index        (write_index),
     .write_entry        (write_entry),
     .toggle_valid       (toggle_valid),
-    .toggle_round       (toggle_round)
+    .toggle_round       (toggle_round),
+    .toggle_message     (toggle_message),
+    .added_stand        (added_stand)
   );
 
   flip_lists flip_lists (
@@ -366,9 +376,8 @@ module fec_tile
     .write_entry   (write_entry),
     .toggle_valid  (toggle_valid),
     .toggle_round  (toggle_round),
-    .message_index (message_index),
     .message_round (message_round),
-    .message_listed(message_listed),
+    .message_entry (message_entry),
     .request_valid (request_valid_q),
     .request_round (request_round_q),
     .flip_bits     (flip_bits)

@@ -19,10 +19,9 @@ module flip_lists
   input  logic [3:0]                                        toggle_valid,
   input  logic [3:0][7:0]                                   toggle_round,
 
-  // list membership of the round in the exchange input register, at the start of the cycle
-  input  logic [3:0]                                        message_index,
+  // entries that hold the round in the exchange input register, before a pending write
   input  logic [7:0]                                        message_round,
-  output logic                                              message_listed,
+  output logic [COMPONENTS_PER_TILE-1:0][FLIP_LIST_SIZE-1:0] message_entry,
 
   input  logic                                              request_valid,
   input  logic [7:0]                                        request_round,
@@ -36,8 +35,6 @@ module flip_lists
   logic [COMPONENTS_PER_TILE-1:0][FLIP_LIST_SIZE-1:0][7:0] egress_entry;
   logic [COMPONENTS_PER_TILE-1:0]                          listed;
   logic                                                    toggled;
-  logic [COMPONENTS_PER_TILE-1:0]                          held;
-  logic                                                    message_toggled;
 
   // The egress bank is a copy of the decode bank taken as the window closes. The copy is
   // taken again one cycle later for the write of a commit in the last window cycle.
@@ -80,24 +77,11 @@ module flip_lists
 
   always_comb begin
     for (int x = 0; x < COMPONENTS_PER_TILE; x++) begin
-      logic [FLIP_LIST_SIZE-1:0][7:0] row;
-      row = decode_entry[x];
-      held[x] = 1'b0;
       for (int e = 0; e < FLIP_LIST_SIZE; e++) begin
-        if (row[e] == message_round) begin
-          held[x] = 1'b1;
-        end
-      end
-    end
-    message_toggled = 1'b0;
-    for (int j = 0; j < 4; j++) begin
-      if (toggle_valid[j] && toggle_round[j] == message_round) begin
-        message_toggled = 1'b1;
+        message_entry[x][e] = decode_entry[x][e] == message_round;
       end
     end
   end
-
-  assign message_listed = held[message_index] ^ (write_valid & (write_index == message_index) & message_toggled);
 
   // egress lookup, with a write still pending in the first cycle after the window
   always_comb begin

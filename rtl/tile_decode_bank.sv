@@ -19,7 +19,8 @@ module tile_decode_bank
   input  logic [3:0]                                            message_index,
   input  logic [7:0]                                            message_round,
   input  logic                                                  message_flip,
-  input  logic                                                  message_stale,
+  input  logic                                                  message_higher,
+  input  logic [COMPONENTS_PER_TILE-1:0][FLIP_LIST_SIZE-1:0]    message_entry,
 
   // result of the previous cycle's commit decision
   input  logic                                                  update_valid,
@@ -29,6 +30,12 @@ module tile_decode_bank
   input  logic [7:0]                                            update_s3,
   input  logic                                                  update_parity,
   input  logic                                                  update_stale,
+  input  logic                                                  update_retry,
+  input  logic [FLIP_LIST_SIZE-1:0]                             update_stand,
+
+  // the message's round in the flip list write that follows the commit
+  input  logic                                                  toggle_message,
+  input  logic [FLIP_LIST_SIZE-1:0]                             added_stand,
 
   // component read by the sequencer
   input  logic [3:0]                                            read_index,
@@ -39,7 +46,7 @@ module tile_decode_bank
   output logic [ERASURE_SLOTS-1:0]                              read_slot_valid,
 
   output logic [COMPONENTS_PER_TILE-1:0]                        dirty,
-  output logic [COMPONENTS_PER_TILE-1:0]                        stale
+  output logic [COMPONENTS_PER_TILE-1:0]                        suspended
 );
 
   logic [COMPONENTS_PER_TILE-1:0][7:0]                   s1;
@@ -48,13 +55,16 @@ module tile_decode_bank
   logic [COMPONENTS_PER_TILE-1:0][ERASURE_SLOTS-1:0][7:0] slot_round;
   logic [COMPONENTS_PER_TILE-1:0][ERASURE_SLOTS-1:0]      slot_valid;
   logic [7:0]                                            message_cube;
+  logic                                                  added;
 
   assign message_cube = gf_cube(message_round);
+  assign added = |added_stand;
 
   // The registers take a commit one cycle after its decision. In that cycle every reader
   // sees the committed values through the same path as the next state.
   for (genvar x = 0; x < COMPONENTS_PER_TILE; x++) begin : component
     logic                                message_hit;
+    logic                                update_match;
     logic                                update_hit;
     logic                                update_flip;
     logic                                gated_clk;
@@ -64,19 +74,29 @@ module tile_decode_bank
     logic [ERASURE_SLOTS-1:0][7:0]       slot_round_q;
     logic [ERASURE_SLOTS-1:0]            slot_valid_q;
     logic                                stale_q;
+    logic [FLIP_LIST_SIZE-1:0]           stand_q;
+    logic                                retry_q;
     logic [7:0]                          s1_now;
     logic [7:0]                          s3_now;
     logic                                parity_now;
     logic [ERASURE_SLOTS-1:0]            slot_valid_now;
     logic                                stale_now;
+    logic [FLIP_LIST_SIZE-1:0]           stand_now;
+    logic                                retry_now;
+    logic                                toggled;
+    logic                                standing;
+    logic                                standing_commit;
+    logic [FLIP_LIST_SIZE-1:0]           entry;
+    logic                                crossed;
 
     assign message_hit = message_valid & (message_index == 4'(x));
-    assign update_hit = update_valid & (update_index == 4'(x));
+    assign update_match = update_index == 4'(x);
+    assign update_hit = update_valid & update_match;
     assign update_flip = update_hit & update_apply;
 
     clock_gate gate (
       .clk        (clk),
-      .enable     (reset | load | message_hit | update_hit),
+      .enable     (reset | load | message_hit | update_hit | (update_match & added)),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );
@@ -86,6 +106,16 @@ module tile_decode_bank
     assign parity_now = parity_q ^ (update_flip & update_parity);
     assign slot_valid_now = slot_valid_q & ~{ERASURE_SLOTS{update_flip}};
     assign stale_now = update_hit ? update_stale : stale_q;
+    assign stand_now = (stand_q & (update_stand | ~{FLIP_LIST_SIZE{update_flip}})) |
+                       ({FLIP_LIST_SIZE{update_match}} & added_stand);
+    assign retry_now = update_flip ? update_retry : retry_q;
+
+    // the flip list takes the same commit only at the end of this cycle
+    assign toggled = update_flip & toggle_message;
+    assign entry = message_entry[x] & ~{FLIP_LIST_SIZE{toggled}};
+
+    // a flip of a listed round, so the two ends crossed
+    assign crossed = message_hit & message_flip & ((|message_entry[x]) ^ toggled);
 
     always_ff @(posedge gated_clk) begin
       if (load) begin
@@ -104,16 +134,22 @@ module tile_decode_bank
       if (reset) begin
         slot_valid_q <= '0;
         stale_q <= 1'b0;
+        stand_q <= '0;
+        retry_q <= 1'b0;
       end else if (load) begin
         for (int slot = 0; slot < ERASURE_SLOTS; slot++) begin
           slot_valid_q[slot] <= load_slot_count[x] > 3'(slot);
         end
         stale_q <= 1'b0;
+        stand_q <= '0;
+        retry_q <= 1'b0;
       end else begin
         for (int slot = 0; slot < ERASURE_SLOTS; slot++) begin
           slot_valid_q[slot] <= slot_valid_now[slot] & ~(message_hit && slot_round_q[slot] == message_round);
         end
-        stale_q <= message_hit ? message_stale : stale_now;
+        stale_q <= stale_now & ~message_hit;
+        stand_q <= stand_now ^ ({FLIP_LIST_SIZE{message_hit & message_flip & message_higher}} & entry);
+        retry_q <= retry_now | (crossed & ~message_higher);
       end
     end
 
@@ -122,7 +158,10 @@ module tile_decode_bank
     assign parity[x] = parity_now;
     assign slot_round[x] = slot_round_q;
     assign slot_valid[x] = slot_valid_now;
-    assign stale[x] = stale_now;
+    // the update is selected last, since it arrives late
+    assign standing = (|(stand_q | ({FLIP_LIST_SIZE{update_match}} & added_stand))) & ~retry_q;
+    assign standing_commit = (|(stand_q & update_stand)) & ~update_retry;
+    assign suspended[x] = update_hit ? update_stale | (update_apply ? standing_commit : standing) : stale_q | standing;
     assign dirty[x] = (|s1_now) | (|s3_now) | parity_now;
   end
 

@@ -13,7 +13,7 @@ module tile_sequencer
   input  logic                           window_issue,
 
   input  logic [COMPONENTS_PER_TILE-1:0] dirty,
-  input  logic [COMPONENTS_PER_TILE-1:0] stale,
+  input  logic [COMPONENTS_PER_TILE-1:0] suspended,
   input  logic [4:0]                     queue_count,
   input  logic                           commit_valid,
   input  logic [3:0]                     commit_index,
@@ -39,7 +39,7 @@ module tile_sequencer
   assign room = 6'(queue_count) + 6'(in_flight) * 6'd4 + 6'd4 <= 6'(QUEUE_DEPTH);
 
   assign running = window_run & (passes < limit);
-  assign skip = ~dirty[pointer] | stale[pointer];
+  assign skip = ~dirty[pointer] | suspended[pointer];
   assign ready = ~busy[pointer] & (wait_count == '0) & room & window_issue;
   assign issue = running & ~skip & ready;
   assign advance = running & (skip | ready);
