@@ -155,10 +155,12 @@ def test_seed_10022_decodes_again_over_its_own_stand_back():
         events.setdefault((source, target, round_), []).append((cycle, event))
     # 171 is the lower end of bit (171, 239) and the higher end of bit (153, 171)
     [(retry, retry_event)] = events[(239, 171, 0x44)]
-    [(stand, stand_event)] = events[(153, 171, 0x32)]
+    [(stand, stand_event), (_, lapse_event)] = events[(153, 171, 0x32)]
     assert (retry_event, stand_event) == ("retry", "stand")
     assert any(issue > max(retry, stand) for issue in item.result.window.issues[171])
     assert [event for _, event in events[(171, 239, 0x44)]] == ["stand", "lapse"]
+    # 171 holds 0x32 at that commit, so 153's second flip ends its stand-back
+    assert lapse_event == "lapse"
 
 
 def test_seed_10070_keeps_its_stand_back_over_another_round():
@@ -174,22 +176,67 @@ def test_seed_10070_keeps_its_stand_back_over_another_round():
     assert not any(stand[0] < issue <= lapse[0] for issue in item.result.window.issues[205])
 
 
-# 186 stands back on 0xdf but is bound to decode again by its crossing with 212 on 0x6e, so it
-# flips 0xdf again in step with 101 and the two cross a second time
-def test_seed_10005_crosses_again_when_bound_to_decode_again():
+def test_commit_holds_the_rounds_it_stands_back_on():
+    state = window.State([0] * 256, [0] * 256, [0] * 256, [[] for _ in range(256)])
+    owner = 0x35
+    state.flips[owner] = [0x20, 0x40]
+    state.standing[owner] = {0x20, 0x40}
+    state.retry[owner] = 1
+    state.s1[owner], state.s3[owner], state.parity[owner] = syndrome_of([0x20, 0x61])
+    result = decode.decode(state.s1[owner], state.s3[owner], state.parity[owner], ())
+    assert sorted(result.flips) == [0x20, 0x61]
+
+    runner = window.Window(state, 4)
+    flight = window.Flight(owner, owner % PER_TILE, 0, window.DECODE_LATENCY, result)
+    pushes = []
+    runner.commit(runner.tiles[owner // PER_TILE], flight, window.DECODE_LATENCY, pushes)()
+    assert [(message.round, message.flip) for message in pushes] == [(0x61, 1)]
+    assert state.flips[owner] == [0x20, 0x40, 0x61]
+    assert (state.s1[owner], state.s3[owner], state.parity[owner]) == syndrome_of([0x20])
+    # the stand-back on 0x40 ends with the commit, the one on the held round stays
+    assert state.standing[owner] == {0x20} and not state.retry[owner] and state.suspended(owner)
+
+
+# 186 stands back on 0xdf and is bound to decode again by its crossing with 212 on 0x6e. It holds
+# 0xdf at its second commit instead of crossing 101 again, and 101's second flip corrects the bit.
+def test_seed_10005_holds_the_round_it_stands_back_on():
     item = cases.random_frame(10005)
     item.run()
-    assert item.residual() == 1
-    out_bits = fec.as_bits(item.result.words)
-    wrong = [(int(frame.END_A[word, lane]), int(frame.END_B[word, lane]), int(word) + 1)
-             for word, lane in np.argwhere(out_bits != item.sent)]
-    assert sorted(wrong[0][:2]) == [101, 186] and wrong[0][2] == 0xdf
+    assert item.residual() == 0
+    assert item.result.failed_components == 0
     events = [entry for entry in arrivals(item) if entry[2] == 186]
     assert any(entry[1:] == (101, 186, 0xdf, "stand") for entry in events)
     assert any(entry[1:] == (212, 186, 0x6e, "retry") for entry in events)
     flips = [source for _, source, messages in item.result.window.commits
              if source in (101, 186) and any(message.round == 0xdf for message in messages)]
-    assert sorted(flips) == [101, 101, 186, 186]
+    assert sorted(flips) == [101, 101, 186]
+    second = max(item.result.window.issues[186]) + window.DECODE_LATENCY
+    assert any(entry[0] > second and entry[1:] == (101, 186, 0xdf, "lapse") for entry in events)
+    assert any(entry[1:] == (186, 212, 0x6e, "lapse") for entry in arrivals(item))
+
+
+def reversed_flip(item, message):
+    own = [other for other in item.result.window.messages if other.source == message.target
+           and other.target == message.source and other.round == message.round and other.flip]
+    return any(0 <= other.arrival < message.commit for other in own)
+
+
+# 179 and 138 flip back the two wrong flips that 238 made in cycle 21, after those flips reached
+# them. No crossing happened, but 238 still lists both rounds, so it stands back on each, and no
+# further flip ends either. 238 is skipped for the rest of the window with two errors left.
+def test_seed_51570_stands_back_after_a_reversal_to_the_end():
+    item = cases.random_frame(51570, errors=150)
+    item.run()
+    state = item.result.window.state
+    out_bits = fec.as_bits(item.result.words)
+    wrong = [(int(frame.END_A[word, lane]), int(frame.END_B[word, lane]), int(word) + 1)
+             for word, lane in np.argwhere(out_bits != item.sent)]
+    assert [(min(a, b), max(a, b), round_) for a, b, round_ in wrong] == [(238, 239, 0x01)]
+    stands = [message for message in item.result.window.messages if message.target == 238 and message.event == "stand"]
+    assert sorted((message.source, message.round) for message in stands) == [(138, 0x64), (179, 0x5d)]
+    assert all(reversed_flip(item, message) for message in stands)
+    assert state.standing[238] == {0x5d, 0x64} and not state.retry[238] and not state.stale[238]
+    assert state.dirty(238) and item.result.window.issues[238] == [0]
 
 
 def case_frames():

@@ -89,8 +89,9 @@ class State:
     def suspended(self, component):
         return bool(self.stale[component] or (self.standing[component] and not self.retry[component]))
 
-    # A flip of a listed round means that the two ends crossed. The higher end stands back on
-    # that round until the lower end flips it again, and the lower end is bound to decode again.
+    # A flip of a listed round is taken as a crossing. The higher end stands back on that round
+    # until the lower end flips it again, and the lower end is bound to decode again. A flip that
+    # reverses one which had already reached the lower end looks the same, and no second flip follows.
     def apply(self, message):
         component = message.target
         event = None
@@ -299,10 +300,14 @@ class Window:
         elif any(round_ not in result.flips for round_ in flight.tracker):
             reason = "untracked"
         else:
+            # the partner decides a round that the component stands back on, so its flip is
+            # dropped like a tracked one and the stand-back is kept
+            standing = state.standing[component]
+            held = [round_ for round_ in result.flips if round_ in standing]
             actions = [(round_, flip) for round_, flip in result.actions
-                       if not (flip and round_ in flight.tracker)]
+                       if not (flip and (round_ in flight.tracker or round_ in standing))]
             flips = [round_ for round_, flip in actions if flip]
-            # room is checked after the tracked rounds are dropped
+            # room is checked after the tracked and held rounds are dropped
             new_list = toggled(state.flips[component], flips)
             if len(new_list) > FLIP_LIST_SIZE:
                 reason = "fliplist"
@@ -320,6 +325,8 @@ class Window:
         dropped = [round_ for round_ in result.flips if round_ in flight.tracker]
         if dropped:
             self.stats["dropped"] += len(dropped)
+        if held:
+            self.stats["held"] += len(held)
         self.stats["commit"] += 1
         messages = []
         for round_, flip in actions:
@@ -332,6 +339,7 @@ class Window:
         self.commits.append((cycle, component, tuple(messages)))
         self.log(cycle, f"t{tile.number:x} commit x={flight.index:x} comp={component} "
                         f"dropped=[{' '.join(f'{r:02x}' for r in dropped)}] "
+                        f"held=[{' '.join(f'{r:02x}' for r in held)}] "
                         f"push=[{', '.join(m.describe() for m in messages)}]")
 
         def update():
@@ -341,7 +349,7 @@ class Window:
             state.flips[component] = new_list
             state.stale[component] = 0
             state.retry[component] = 0
-            state.standing[component].clear()
+            state.standing[component] = set(held)
         return update
 
     def measure_queues(self, cycle):
