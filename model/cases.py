@@ -45,6 +45,7 @@ RULES = {
     "stand_back": "higher end stands back after a crossing",
     "retry": "lower end bound to decode again",
     "stand_back_lapse": "stand-back ended by the lower end's next flip",
+    "held": "flip held on a stand-back",
     "resolve_flip": "resolution against flip",
     "wait_pipeline": "wait, still in flight",
     "discard_fliplist": "discard, flip list full",
@@ -449,10 +450,11 @@ def first_issue_after(window, component, cycle):
 
 # A component that is the lower end of one crossed bit and the higher end of another is bound to
 # decode again over its own stand-back. Its second flip corrects the first bit and ends the
-# partner's stand-back there. With one stale bit for both roles, both ends of the first bit
-# stayed stale and the bit stayed wrong.
+# partner's stand-back there, and it holds the round that it stands back on, whose partner then
+# corrects it. With one stale bit for both roles both ends of the first bit stayed stale, and a
+# component that flipped the held round again crossed its partner a second time.
 def crossed_roles_frame():
-    for seed in range(10022, 10100):
+    for seed in range(10005, 10100):
         item = random_frame(seed)
         item.run()
         if item.residual():
@@ -469,16 +471,21 @@ def crossed_roles_frame():
                 issue = first_issue_after(window, owner, max(stand.arrival, retry.arrival))
                 if issue is None:
                     continue
-                for lapse in messages:
-                    if lapse.event == "lapse" and lapse.source == owner and lapse.round == retry.round \
-                            and lapse.commit == issue + DECODE_LATENCY:
-                        item.notes.append(
-                            f"component {owner} stands back on round {stand.round:02x} in cycle {stand.arrival} "
-                            f"and is bound to decode again by round {retry.round:02x} in cycle {retry.arrival}; it "
-                            f"decodes again in cycle {issue}, and its second flip of {retry.round:02x} ends the "
-                            f"stand-back of {lapse.target} in cycle {lapse.arrival}")
-                        return item
-    raise RuntimeError("no component decoded again over its own stand-back")
+                commit = issue + DECODE_LATENCY
+                ended = next((message for message in messages if message.event == "lapse" and message.source == owner
+                              and message.round == retry.round and message.commit == commit), None)
+                kept = next((message for message in messages if message.event == "lapse" and message.target == owner
+                             and message.round == stand.round and message.arrival > commit), None)
+                if ended is None or kept is None:
+                    continue
+                item.notes.append(
+                    f"component {owner} stands back on round {stand.round:02x} in cycle {stand.arrival} and is bound "
+                    f"to decode again by round {retry.round:02x} in cycle {retry.arrival}; it decodes again in cycle "
+                    f"{issue}, holds {stand.round:02x} at its commit in cycle {commit}, and its second flip of "
+                    f"{retry.round:02x} ends the stand-back of {ended.target} in cycle {ended.arrival}; the second "
+                    f"flip from {kept.source} ends its own stand-back in cycle {kept.arrival}")
+                return item
+    raise RuntimeError("no component decoded again over its own stand-back and held its round")
 
 
 # A stand-back outlasts a message of another round and ends with the lower end's second flip. When
