@@ -215,6 +215,31 @@ def test_seed_10005_holds_the_round_it_stands_back_on():
     assert any(entry[1:] == (186, 212, 0x6e, "lapse") for entry in arrivals(item))
 
 
+# 40's first result is vetoed with no message in flight, so it waits for 114's flip before it
+# decodes again. Without the stale bit it decodes again at once and crosses 169 on 0x81.
+def test_seed_10213_waits_on_the_stale_bit_of_a_discard(monkeypatch):
+    item = cases.random_frame(10213)
+    item.run()
+    assert item.residual() == 0
+    assert item.result.window.issues[40][:2] == [11, 50]
+
+    class Unset(list):
+        def __setitem__(self, key, value):
+            super().__setitem__(key, 0)
+
+    setup = window.State.__init__
+
+    def without_stale(self, *args):
+        setup(self, *args)
+        self.stale = Unset(self.stale)
+
+    monkeypatch.setattr(window.State, "__init__", without_stale)
+    item = cases.random_frame(10213)
+    item.run()
+    assert item.result.window.issues[40][:2] == [11, 34]
+    assert item.residual() == 1
+
+
 def reversed_flip(item, message):
     own = [other for other in item.result.window.messages if other.source == message.target
            and other.target == message.source and other.round == message.round and other.flip]
