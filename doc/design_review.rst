@@ -239,9 +239,9 @@ frames with E errors, half of them flagged, and 30 further flags at pass limit
 a resolution against a flip, the queue rule under contention and the commit
 deadline held, and the model's invariant held in each of more than 3,000
 frames. R14 and R15 are faults of the decoding rule. Their fix is in the
-design specification (Stand-back) and the reference model. The tile's RTL
-still implements the former rule, so it differs from the model on the bench
-run ``conflicts`` (frames 5 and 6) until it is changed.
+design specification (Stand-back), the reference model and the tile's RTL,
+which matched the model on the bench run ``conflicts`` with that fix. The
+later change of R21 is described under Changed stand-back rule.
 
 .. list-table::
    :header-rows: 1
@@ -279,13 +279,17 @@ run ``conflicts`` (frames 5 and 6) until it is changed.
        FAILED_COMPONENTS sums to 62 against 96. The mean number of decodes
        per frame is 66.8 against 66.9 at E = 40 and 129.2 against 129.4 at
        E = 100, and every tile uses all four passes under both rules. The
-       invariant held in every frame. The wrong bits that remain are
-       described in the design specification (Residual errors). The tile's
-       RTL, its bench runs and its layout are still to be redone.
-     - Bench run ``conflicts``, frame 5 (seed 10022, E = 40), which ends
-       with one wrong bit under the former rule; the model's tests of the
-       rule's events and of seed 10022; reference model at E = 40, seeds
-       10000 to 10599, and at E = 100, seeds 20000 to 20299.
+       invariant held in every frame. The tile's RTL keeps the six
+       stand-back bits and the retry bit in each component of its decode
+       bank. With the hold of R21 the figures become 6 wrong bits in 4
+       frames at E = 40 and 23 in 21 at E = 100. The wrong bits that remain
+       are described in the design specification (Residual errors).
+     - Bench run ``conflicts``, frame 5 (seed 10005, E = 40), in which
+       component 186 decodes again over its own stand-back and ends its
+       partner's with its second flip, and which ends with one wrong bit
+       under the former rule; the model's tests of the rule's events and of
+       seed 10022; reference model at E = 40, seeds 10000 to 10599, and at
+       E = 100, seeds 20000 to 20299.
    * - R15
      - A message of another round lifts a stand-back, and the two ends cross
        again. Seed 10070, E = 40: components 73 (tile 4) and 205 (tile 12),
@@ -301,11 +305,10 @@ run ``conflicts`` (frames 5 and 6) until it is changed.
        the component's own commit, and has no effect while the retry bit of
        R14 is set. Seed 10070 ends correct: 205 keeps its stand-back over
        the resolution of 0xa4 in cycle 37, and 73's second flip of 0x84 ends
-       it in cycle 80. Seed 10005 keeps its wrong bit. The flip of 0x6e from
-       212 reaches 186 as the lower end in cycle 61 and binds it to decode
-       again, which overrides its stand-back on 0xdf, so 186 and 101 both
-       decode 0xdf again and cross a second time, committing in cycles 94
-       and 97. 10 of the 16 wrong bits left at E = 40 are of this kind.
+       it in cycle 80. Seed 10005 kept its wrong bit under this fix alone,
+       because the retry bit that overrides a stand-back also let 186 flip
+       0xdf again (10 of the 16 wrong bits then left at E = 40). R21 holds
+       that round at the commit, and seed 10005 now ends correct.
      - Bench run ``conflicts``, frame 6 (seed 10070, E = 40), which ends
        with one wrong bit under the former rule, and frame 7 (seed 41063,
        E = 150), in which 172 decodes again only after its stand-back on
@@ -386,3 +389,151 @@ run ``conflicts`` (frames 5 and 6) until it is changed.
      - The text and the RTL. The model has no reset, and the bench run
        ``core_reset`` (seed 5) resets during input, decode and output at
        random cycles, not at this one.
+
+Changed stand-back rule
+-----------------------
+
+The stand-back rule of R14 and R15 was reviewed again from the requirements and
+the design specification, with the reference model, on the same kind of random
+frames at E = 40, 100, 150 and 200. A second implementation of the window,
+written from the text alone, matched the model in every commit, message and
+skip state on 1,300 random frames and on the model's directed frames, so the
+text fixes the model's results. With the hold of R21 added to it from the new
+text, it matched the model again on 700 random frames (E = 40, 100, 150 and
+200) and on the 32 directed frames. R20 and R21 are faults of the rule, R22 is a
+contradiction between two sections, and R23 to R26 are gaps in the text. Two
+sentences of Consistency were also loose: a crossing can happen at any delay
+that queueing gives, not only within an exchange latency, and only the flip of
+the crossed round cancels in the two syndromes. Both are now exact. The fix of
+R21 is in the design specification and the reference model but not yet in the
+tile's RTL, so the tile differs from the model on frame 5 of the bench run
+``conflicts`` until it is changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 34 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R20
+     - A stand-back that no flip ends. The higher end stands back on any flip
+       of a listed round, but the lower end also flips a listed round when it
+       reverses a flip of the higher end that has already reached it. Seed
+       51570, E = 150: component 238 (tile 14) commits wrong flips of 0x5d
+       and 0x64 in cycle 21. Their lower ends 179 and 138 apply them, decode
+       again and flip both back in cycles 87 and 98, and 238 stands back on
+       each in cycles 91 and 104. Neither partner owes a further flip, so 238
+       is skipped in every later pass with errors left in its row, and bit
+       (238, 239) of round 0x01 ends wrong. Seed 54214, E = 200, repeats
+       it with 76 from cycle 147. A resolution that crossed a flip and was
+       reversed later, and a commit of the higher end that clears a
+       stand-back before the lower end's second flip arrives, end the same
+       way.
+     - medium
+     - None in the rule. The design specification (Consistency, Residual
+       errors) states the kind and its rate: no frame of 1,500 at E = 40 and
+       100 holds a component this way, against 4 of 1,000 at E = 150 and 6
+       of 300 at E = 200, each with a wrong bit in that row. Four bounded
+       rules that end such a stand-back were tried in variants of the model
+       with R21, which are not kept, on the sets of seeds of R21. Each made
+       some frames worse than the rule with R21 alone. Standing back only on
+       a flip that arrives within 14, 21 or 29 cycles of the component's last
+       commit (a 5-bit counter per component) corrects seed 51570 and one of
+       the two wrong bits of seed 54214 and changes nothing at E = 40 and
+       100, but makes 2 frames worse at E = 150 (51099, 51549), and at 14
+       cycles one at E = 200. Setting the retry bit at a skip for stand-back
+       alone makes 2, 11 and 9 frames worse at E = 100, 150 and 200. The same
+       after two such skips (one more bit) makes 3 and 2 worse at E = 150
+       and 200. Lifting every stand-back in the tile's last pass makes 4 and
+       3 worse.
+     - The model's test of seed 51570, which asserts the held component and
+       its wrong bit; the residual figures in the design specification.
+   * - R21
+     - The retry bit that overrides a stand-back lets the component flip the
+       round on which it stands back, in step with its partner. Seed 10005,
+       E = 40: 101 and 186 cross on 0xdf in cycles 56 and 59. 186 stands back
+       on 0xdf in cycle 60, and 212's flip of 0x6e binds it to decode again
+       in cycle 61. Both decode again, both flip 0xdf again in cycles 94 and
+       97, neither lists it afterwards, and the bit stays wrong. 10 of the
+       16 wrong bits at E = 40 (seeds 10000 to 10599) were of this kind.
+     - medium
+     - A commit drops the flip of every held round, one on which the
+       component stands back at the start of its commit cycle, as it drops a
+       tracked round, and keeps the stand-back bits of those rounds while it
+       clears the others. A result left with no action still commits. Seed
+       10005 ends correct: 186 holds 0xdf at its commit in cycle 97, and
+       101's second flip ends the stand-back in cycle 98. Against the rule of
+       R14 and R15, seeds 10000 to 10599 at E = 40 end with 6 wrong bits in 4
+       frames against 16 in 14, seeds 10600 to 11199 with 5 in 5 against 14
+       in 14, and seeds 20000 to 20299 at E = 100 with 23 in 21 against 32 in
+       29, with no frame worse. FAILED_COMPONENTS sums to 10 against 30 at
+       E = 40 and to 44 against 62 at E = 100. At E = 150 (seeds 51000 to
+       51999) 221 bits in 190 frames against 248 in 214, and at E = 200
+       (seeds 54000 to 54299) 171 in 117 against 180 in 122. Those sets have
+       2 and 3 frames worse. In four of them the lower end had no pass left
+       and the higher end's flip, now held, had corrected the bit. The fifth
+       (seed 54286) gains a wrong bit of the kind of R20. Decodes per frame
+       are unchanged (66.8 at E = 40, 129.2 at E = 100) and the invariant
+       held in every frame.
+     - Bench run ``conflicts``, frame 5 (seed 10005, E = 40), which ends
+       with one wrong bit under both former rules; the model's tests of a
+       commit with held rounds and of seeds 10005 and 10022.
+   * - R22
+     - Stand-back wrote the stale bit on a discard, while Clock gating enabled
+       a decode bank component's gate only on a load, a commit or a message,
+       so a tile built from the second would never set it. Seed 10213,
+       E = 40: component 40 is vetoed in cycle 32 with no message in flight
+       and should wait. Without the stale bit it decodes again in cycles 34
+       and 56, commits the flip of 0x81 in cycle 77 together with 169, and
+       the bit stays wrong. 3 of 600 frames at E = 40 change output (10213,
+       10252, 10267).
+     - medium
+     - Clock gating now enables the gate on a discard of the component too,
+       and names the reset. The tile's RTL already opens the gate for the
+       update of every result, commit or discard, so it is unchanged.
+     - The model's test of seed 10213, which runs it with and without the
+       stale bit. No frame of the generated cases changes output without the
+       stale bit, so no bench run covers the gate on a discard.
+   * - R23
+     - The queue check counted "the results in the pipeline" without saying
+       whether a result that commits in the issue cycle is one of them.
+       Without it the queue overflows on frames 0, 1 and 2 of the burst
+       case.
+     - low
+     - f counts the results issued at i with i < c <= i +
+       ``DECODE_LATENCY``, which includes one that commits in c, as the
+       model and the sequencer's count of results in flight do.
+     - Bench run ``burst``; the model stops on a queue overflow.
+   * - R24
+     - The cycle of the last issue had no value at window cycle 0. Read as a
+       window cycle carried over from the previous window, it would hold back
+       the issues of the next.
+     - low
+     - No earlier issue counts at window cycle 0, and the load clears the
+       sequencer's interval counter, as built.
+     - Every bench run, bit-exact against the model, which issues in window
+       cycle 0.
+   * - R25
+     - The text returned the centre's round-robin pointers to 0 only at the
+       end of a window and did not say what a core reset does to them, to
+       the grant registers or to the centre registers. Other start values
+       changed no output in 124 frames, but the order of arrivals, and with
+       it the output, can depend on them.
+     - low
+     - The core reset empties every grant and centre register and returns
+       every pointer to 0, as the emptying at the end of a window does and
+       as the RTL does.
+     - Bench run ``core_reset``.
+   * - R26
+     - The tile's reset list left out the flip-list bank select, which the
+       text toggled at every load, so it would be neither reset nor written
+       before it is read, and unknown in the four-state simulation.
+     - low
+     - The tile has no bank select: the egress bank is a copy of the decode
+       bank, taken at the end of window cycles ``WINDOW`` - 1 and
+       ``WINDOW``. Flip bits for egress now describes the design as built,
+       with no RTL change.
+     - The four-state simulation of the tile, and every bench run.

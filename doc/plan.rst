@@ -198,10 +198,12 @@ Pass sequencer
 
 The sequencer holds a pointer p, a pass count and the cycle of the last issue.
 At window cycle 0, p = ``tile_index`` (the tile's position 0 to 15, a static
-input) and the pass count is 0. A pass is one turn of p through all 16 local
-indices, starting at ``tile_index``, so tiles reach the components of a round
-with l = 0 at different times. In each window cycle c, while the pass count is
-below the frame's pass limit (``pass_limit``, from the CONTROL register):
+input), the pass count is 0 and no earlier issue counts, so a component can be
+issued in window cycle 0 (the load clears the interval counter). A pass is one
+turn of p through all 16 local indices, starting at ``tile_index``, so tiles
+reach the components of a round with l = 0 at different times. In each window
+cycle c, while the pass count is below the frame's pass limit (``pass_limit``,
+from the CONTROL register):
 
 1. if component p is clean or suspended (see Stand-back), p advances (skip);
 2. otherwise component p is issued if all of the following hold, and p
@@ -210,7 +212,9 @@ below the frame's pass limit (``pass_limit``, from the CONTROL register):
    * p is not in the pipeline (issued at i with i < c <= i + ``DECODE_LATENCY``),
    * c >= last issue + ``ISSUE_INTERVAL``,
    * q + 4 (f + 1) <= ``QUEUE_DEPTH``, with q the queue occupancy at the start
-     of c and f the number of results in the pipeline,
+     of c and f the number of the tile's results issued at i with
+     i < c <= i + ``DECODE_LATENCY``, which includes a result that commits in
+     c, because its messages are pushed only at the end of c,
    * c + ``DECODE_LATENCY`` <= ``WINDOW`` - 1.
 
 When p advances back to ``tile_index`` the pass count increases by one. With a
@@ -261,8 +265,11 @@ an overflow flag. It also records whether any message reached it.
 
 In cycle k the result is discarded if it failed, if the tracker overflowed, if
 a tracked round is not among the result's flips, or if the flip list has no
-room for it (see below). Otherwise it commits: the actions that flip a tracked
-round are dropped, since the other end has already made those flips. Then, at
+room for the flips that remain after the drops below. Otherwise it commits. The
+actions that flip a tracked round are dropped, since the other end has already
+made those flips. The actions that flip a *held* round, one on which the
+component stands back at the start of cycle k (see Stand-back), are dropped
+too, since the other end of that bit decides it. A round can be both. Then, at
 the end of cycle k:
 
 * S1, S3 and P take every remaining flip (S1 ^= d, S3 ^= d^3, P ^= 1);
@@ -272,10 +279,13 @@ the end of cycle k:
 * one message per remaining action is pushed into the tile's queue, in action
   order: an erasure of value 0 is a resolution, an erasure of value 1 or an
   error root a flip;
-* the stale bit, the retry bit and every stand-back bit are cleared.
+* the stale bit and the retry bit are cleared, and so is every stand-back bit
+  except those of the held rounds.
 
-A discarded result changes nothing but the stale bit, which is set if no
-message reached the component between i and k and cleared otherwise.
+A result whose actions are all dropped still commits: it pushes no message and
+changes no syndrome or flip list, but clears the erasure slots and the skip
+state as above. A discarded result changes nothing but the stale bit, which is
+set if no message reached the component between i and k and cleared otherwise.
 
 A flip list holds ``FLIP_LIST_SIZE`` = 6 rounds. It has room when its size
 after the toggles is at most 6. Only the component's own commits write it.
@@ -308,7 +318,7 @@ state       bits meaning
 stale       1    the last result was discarded and no message has reached the
                  component since that result was issued
 stand-back  6    one per flip-list entry: the component stands back on the round
-                 held in that entry
+                 in that entry
 retry       1    the component must decode again, whatever it stands back on
 =========== ==== ================================================================
 
@@ -337,7 +347,7 @@ the start of the cycle.
      - 0
    * - commit of x (c = k)
      - 0
-     - all 0
+     - 0, except the entries of held rounds, which keep 1
      - 0
    * - discard of x (c = k)
      - 1 if no message reached x in cycles i to k, else 0
@@ -360,25 +370,32 @@ the start of the cycle.
      - entry of d cleared
      - unchanged
 
-A stand-back therefore ends only on the partner's next flip of its round or on
-the component's own commit, and it has no effect while the retry bit is 1. The
-retry bit holds until the component's next commit. A discard clears neither.
+A stand-back therefore ends on the partner's next flip of its round, or on the
+component's own commit when the result does not flip that round. A component
+never flips a round on which it stands back: while its retry bit lets it
+decode, a result that flips the round holds it at the commit, and the
+stand-back stays until the partner's flip ends it. The retry bit holds until
+the component's next commit. A discard clears neither.
 
 When a commit or discard of x and a message for x fall in the same cycle, the
 commit or discard is applied first and the message second. So a retry bit or
 stand-back bit set by the message survives the commit's clearing, and the
-message clears the stale bit. The conditions *listed* and *standing on d* are
-still taken at the start of the cycle. A stand-back bit set in the cycle of a
-commit belongs to the entry that holds d after the commit, and the flip list
-keeps every round that a commit does not toggle in its entry. If that commit
-removes d from the list, the bit is not set, so a stand-back bit is never 1 on
-a free entry.
+message clears the stale bit. The conditions *listed* and *standing on d*, and
+the held rounds of the commit, are all taken at the start of the cycle, so a
+message that ends the stand-back on a held round in the commit cycle clears
+the bit that the commit keeps. A stand-back bit set in the cycle of a commit
+belongs to the entry that holds d after the commit, and the flip list keeps
+every round that a commit does not toggle in its entry. If that commit removes
+d from the list, the bit is not set, so a stand-back bit is never 1 on a free
+entry.
 
 One stand-back bit per flip-list entry is enough, because only the component's
-own commits write the list and every commit clears the bits. They are part of
-the component's decode bank state, written on a reset, a load, a commit or
-discard, or a message for the component. While the retry bit is 1 the stand-back bits do not affect the
-sequencer, and the commit that clears the retry bit clears them too.
+own commits write the list, a commit never toggles a held round, and it clears
+the bits of every other entry. The skip state is part of the component's
+decode bank state, written on a reset, a load, a commit or discard of the
+component, or a message for it. While the retry bit is 1 the stand-back bits
+do not suspend the component, and the commit that clears the retry bit leaves
+only the bits of held rounds.
 
 Consistency
 ~~~~~~~~~~~
@@ -386,13 +403,14 @@ Consistency
 A flip at one end is always made at the other: the message updates the other
 end's syndrome, and egress flips a bit when exactly one of its two flip lists
 holds it. So after all messages are delivered, every component's syndrome
-equals the syndrome of its row in the output. Two ends that commit the same
-flip within an exchange latency of each other both apply the other's message,
-so the bit is left as it was and both syndromes return to their values before
-the two commits. No rule withdraws an entry, because a withdrawal made at one
-end and not the other breaks the invariant. Instead the higher end stands back
-on the round and only the lower end decodes again. Its flip corrects the bit,
-because only the higher end then lists it, and the same message ends the
+equals the syndrome of its row in the output. Two ends that cross (see
+Stand-back, at any delay that queueing gives) both apply the other's message,
+so the bit is left as it was and the flip of round d cancels in both
+syndromes. The other actions of the two commits stand, and both ends' erasure
+slots stay cleared. No rule withdraws an entry, because a withdrawal made at
+one end and not the other breaks the invariant. Instead the higher end stands
+back on the round and only the lower end decodes again. Its flip corrects the
+bit, because only the higher end then lists it, and the same message ends the
 stand-back. Without this, two lightly loaded tiles take the same number of
 cycles for every pass, so the same two ends cross again in every pass and the
 bit is never corrected. A message of another round does not end a stand-back,
@@ -402,23 +420,52 @@ The stand-back is kept for each round, and the retry bit overrides it, because
 one component can be the lower end of one crossed bit and the higher end of
 another. With one bit for both roles, a stand-back on the second bit would also
 stop the component from decoding the first, on which its partner stands back,
-so neither end of the first bit would decode again. The same rule gives the
-lower-numbered end the last word when the two ends of a bit disagree.
+so neither end of the first bit would decode again. Such a component holds the
+round on which it stands back when it decodes again. Its partner on that round
+is bound to decode again too, so a flip of it would be made in step with the
+partner's, and the two would cross a second time.
+
+The rule cannot tell a crossing from a reversal. When the lower end flips back
+a flip of the higher end that has already reached it (it corrects a
+miscorrection, or it decodes again after its resolution of the bit crossed the
+higher end's flip), the higher end still lists the round and stands back, but
+the lower end owes no further flip. The same happens when the higher end's
+commit has cleared a stand-back before the lower end's second flip arrives.
+Such a stand-back ends only on a commit of the higher end, which it prevents
+unless the retry bit is set, so it usually holds the higher end to the end of
+the window (see Residual errors).
 
 Residual errors
 ~~~~~~~~~~~~~~~
 
-The rule leaves a few bits uncorrected at the workload's error rate. A
-component that is bound to decode again while it stands back on another round
-flips that round again, in step with its partner, so the two cross a second
-time. A component that crosses with three partners at once has lost its
+The rule leaves a few bits uncorrected at the workload's error rate, of two
+kinds. A component that crosses with three partners at once has lost its
 erasures with its first commit and cannot decode the three errors, and its
-partners stand back. A crossing in a tile's last pass is not decoded again.
-In the reference model, 600 random frames with 40 errors and 30 further flags
-at pass limit 4 (seeds 10000 to 10599) end with 16 wrong bits in 14 frames: 10
-of the first kind, 3 of the second and 3 of the third. 300 frames with 100
-errors (seeds 20000 to 20299) end with 32 wrong bits in 29 frames. The frames
-of the workload case end correct.
+partners stand back. A crossing in a tile's last pass is not decoded again,
+because the lower end has no pass left. Under heavy load a third kind appears:
+a stand-back set by a reversal (see Consistency) holds the higher end with
+errors still in its row.
+
+The figures below come from the reference model on random frames with E
+errors, half of them flagged, and 30 further flags, at pass limit 4. The last
+four columns split the wrong bits by kind. A bit that no crossing touched is
+counted as not crossed.
+
+===== ============= ====== ===== ====== ======== ========= ======== =======
+E     seeds         frames wrong wrong  three    last pass reversal not
+                           bits  frames partners                    crossed
+===== ============= ====== ===== ====== ======== ========= ======== =======
+40    10000 - 10599 600    6     4      3        3         0        0
+40    10600 - 11199 600    5     5      0        5         0        0
+100   20000 - 20299 300    23    21     0        22        0        1
+150   51000 - 51999 1000   221   190    0        200       5        16
+200   54000 - 54299 300    171   117    0        109       7        55
+===== ============= ====== ===== ====== ======== ========= ======== =======
+
+A stand-back set by a reversal held a dirty component to the end of the window
+in 4 frames at 150 errors and in 6 at 200, each with a wrong bit in that
+component's row, and in none at 40 or 100 errors. The frames of the workload
+and gaps cases end correct.
 
 Exchange port
 ~~~~~~~~~~~~~
@@ -441,11 +488,15 @@ k + 2 at the earliest, and a source sends at most one message every two cycles.
 Flip bits for egress
 ~~~~~~~~~~~~~~~~~~~~
 
-A tile has two flip-list banks. The decode bank toggles at every load of the
-decode bank, and the egress bank takes the decode bank's index at the end of
-window cycle ``WINDOW`` - 1. When the flip request input register holds round d
-in cycle c, the flip bits output register holds, in cycle c + 1, for each
-local index x, whether d is in x's flip list of the egress bank.
+A tile has two flip-list banks. The commits write the decode bank, which every
+load of the decode bank empties. The egress bank is a copy of the decode bank,
+taken at the end of window cycle ``WINDOW`` - 1 and again at the end of cycle
+``WINDOW``, so that it also takes the write of a commit in the last window
+cycle, which is made one cycle after the commit. There is no bank select. When
+the flip request input register holds round d in cycle c, the flip bits output
+register holds, in cycle c + 1, for each local index x, whether d is in x's
+flip list after every commit of the window. In window cycle ``WINDOW`` the
+copy does not yet hold that last write, so the lookup applies its toggles.
 
 Failed components
 ~~~~~~~~~~~~~~~~~
@@ -534,6 +585,9 @@ lists are final, and a message that is dropped could change only the syndrome
 of a component that will not be decoded again in that frame, and with it the
 failed count. It cannot reach the next frame, whose window starts at least
 five cycles later.
+
+The core reset does the same to the centre: while the top's logic is in reset,
+every grant register and centre register is empty and every pointer is 0.
 
 Egress
 ------
@@ -701,8 +755,10 @@ Clock gating
 
 Clock gates (ICGx1, behind the wrapper ``clock_gate``) gate the receive bank
 (enabled by an accepted word), each component of the decode bank (enabled by a
-load, a commit or a message for it) and each flip-list bank (enabled by its
-clear or a commit). Their test enable is scan_en.
+load, a commit or discard of the component, or a message for it, so that every
+write of its skip state is taken) and each flip-list bank (the decode bank by
+its clear or a commit, the egress bank by its two copies). Every gate is also
+open while the tile is in reset. Their test enable is scan_en.
 
 Parameters
 ----------
