@@ -6,6 +6,8 @@ import argparse
 import os
 import sys
 import time
+from collections import Counter
+from dataclasses import dataclass, field
 from pathlib import Path
 
 for _variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
@@ -16,6 +18,7 @@ import numpy as np
 import fec
 import frame
 import gf
+from decode import decode
 from params import P, local_module
 from window import Message, State, Window
 
@@ -825,7 +828,7 @@ def directed_case():
 # one tile alone, its exchange input driven by a script
 
 TILE_RESET_CYCLES = 10
-TILE_MAX_CYCLES = 4096
+TILE_MAX_CYCLES = 8192
 
 
 # The choice moves on by one more after every round of patterns, so that each pattern falls on
@@ -1013,6 +1016,399 @@ def tracker_case():
     return frames
 
 
+# Directed stand-back frames. The owner, at the pointer's start index, decodes against messages
+# keyed to its own issues. The next index is vetoed, and a resolution in each of its flights keeps
+# it dirty and not stale, so every pass waits for it and the owner is reached again a few cycles
+# after each of its commits, with the messages of the cycles between applied.
+
+STANDBACK_TILE = 5
+FILLER_ROUND = 0x01
+
+
+@dataclass
+class Decision:
+    index: int
+    issue: int
+    commit: int
+    committed: bool
+    held: list = field(default_factory=list)
+    dropped: list = field(default_factory=list)
+    pushed: list = field(default_factory=list)
+    vetoed: bool = False
+    stale: int = 0
+
+
+class DirectedTile(ScriptedTile):
+    """Decode window of one tile whose incoming messages are given by issue: rules maps
+    (local index, issue number) to a list of (offset from that issue, local index, round, flip)."""
+
+    def __init__(self, state, pass_limit, number, rules, filler):
+        super().__init__(state, pass_limit, number, None, None)
+        self.rules = rules
+        self.filler = filler
+        self.issued = Counter()
+        self.decisions = []
+        self.arrived = []
+
+    def plan(self, flight):
+        number = self.issued[flight.index]
+        self.issued[flight.index] += 1
+        entries = list(self.rules.get((flight.index, number), ()))
+        if flight.index == self.filler:
+            offset = next(offset for offset in range(2, DECODE_LATENCY) if flight.issue + offset not in self.script)
+            entries.append((offset, flight.index, FILLER_ROUND, 0))
+        for offset, index, round_, flip in entries:
+            cycle = flight.issue + offset
+            if cycle in self.script or cycle > WINDOW - 1:
+                raise RuntimeError(f"no free cycle for the message of offset {offset} after issue {flight.issue}")
+            self.script[cycle] = (index, round_, flip)
+        self.planned.append((flight, entries))
+
+    def commit(self, tile, flight, cycle, pushes):
+        standing = set(self.state.standing[flight.component])
+        count = len(self.commits)
+        update = super().commit(tile, flight, cycle, pushes)
+        decision = Decision(flight.index, flight.issue, cycle, len(self.commits) > count)
+        if decision.committed:
+            decision.held = [round_ for round_ in flight.result.flips if round_ in standing]
+            decision.dropped = [round_ for round_ in flight.result.flips if round_ in flight.tracker]
+            decision.pushed = [message.round for message in self.commits[-1][2]]
+        else:
+            decision.vetoed = not flight.result.ok
+            decision.stale = 0 if flight.touched else 1
+        self.decisions.append(decision)
+        return update
+
+    def deliver(self, cycle, messages, updates):
+        super().deliver(cycle, messages, updates)
+        for message in messages:
+            self.arrived.append((cycle, message.index, message.round, message.event))
+
+    def results(self, index):
+        return [decision for decision in self.decisions if decision.index == index]
+
+    def event(self, cycle, index, round_):
+        return next((entry[3] for entry in self.arrived if entry[:3] == (cycle, index, round_)), "missing")
+
+
+def after_commit(offset):
+    return DECODE_LATENCY + offset
+
+
+class DirectedFrame(TileFrame):
+    def __init__(self, seed, filler=True):
+        super().__init__(STANDBACK_TILE, MAX_PASSES, None, seed)
+        self.owner = STANDBACK_TILE % PER_TILE
+        self.component = component(STANDBACK_TILE, self.owner)
+        self.filler = None
+        self.rules = {}
+        self.notes = []
+        self.taken = {FILLER_ROUND}
+        if filler:
+            self.filler = (self.owner + 1) % PER_TILE
+            self.errors[self.filler] = {self.fresh() for _ in range(3)}
+            state = self.state()
+            slot = component(STANDBACK_TILE, self.filler)
+            if decode(state.s1[slot], state.s3[slot], state.parity[slot], ()).ok:
+                raise RuntimeError(f"seed {seed}: the filler component decodes")
+
+    # a round not used yet in the frame, of the given role at the owner
+    def fresh(self, higher=None):
+        while True:
+            round_ = int(self.rng.integers(PER_TILE, gf.SIZE))
+            if round_ in self.taken:
+                continue
+            if higher is not None and (self.component > self.component ^ round_) != higher:
+                continue
+            self.taken.add(round_)
+            return round_
+
+    # rounds that complete a weight-6 codeword with the given ones, so that a syndrome of either
+    # half decodes to the other
+    def completion(self, known):
+        for _ in range(1000):
+            others = [self.fresh(), self.fresh()]
+            closing = codeword_completion(known + others)
+            if closing is not None and not set(closing) & self.taken:
+                self.taken.update(closing)
+                return others + closing
+            self.taken.difference_update(others)
+        raise RuntimeError("no codeword completion found")
+
+    def message(self, issue, offset, round_, flip=1, index=None):
+        index = self.owner if index is None else index
+        self.rules.setdefault((self.owner, issue), []).append((offset, index, round_, flip))
+
+    # The owner commits two flips and both partners' flips cross them. It stands back on the
+    # round of which it is the higher end and is bound to decode again by the other.
+    def crossed(self):
+        lower = self.fresh(higher=False)
+        higher = self.fresh(higher=True)
+        self.errors[self.owner] = {lower, higher}
+        self.message(0, after_commit(1), higher)
+        self.message(0, after_commit(2), lower)
+        return lower, higher
+
+    def run(self):
+        self.model = DirectedTile(self.state(), self.pass_limit, self.number, self.rules, self.filler).run()
+        return self.model
+
+    def expect(self, condition, text):
+        if not condition:
+            raise RuntimeError(f"component {self.component}: not reached: {text}")
+        self.notes.append(text)
+
+
+# the commit that holds the round clears the retry bit, so a new error waits for the partner's
+# second flip
+def commit_retry_frame(seed):
+    item = DirectedFrame(seed)
+    lower, higher = item.crossed()
+    late = item.fresh()
+    item.message(1, after_commit(1), late)
+    item.message(1, after_commit(12), higher)
+    model = item.run()
+    second, third = model.results(item.owner)[1:3]
+    item.expect(second.held == [higher] and second.pushed == [lower],
+                f"holds {higher:02x} and flips {lower:02x} at its commit in cycle {second.commit}")
+    item.expect(third.issue > second.commit + 12 and third.pushed == [late],
+                f"decodes {late:02x} only after the second flip of {higher:02x}, in cycle {third.issue}")
+    return item
+
+
+# a result that does not flip the round the component stands back on ends that stand-back
+def commit_stand_back_frame(seed):
+    item = DirectedFrame(seed)
+    lower, higher = item.crossed()
+    pattern = item.completion([lower, higher])
+    for offset, round_ in enumerate(pattern[:2]):
+        item.message(0, after_commit(3 + offset), round_)
+    late = item.fresh()
+    item.message(1, after_commit(1), late)
+    model = item.run()
+    second, third = model.results(item.owner)[1:3]
+    item.expect(second.committed and not second.held and sorted(second.pushed) == sorted(pattern[2:]),
+                f"decodes {lower:02x} {higher:02x} {pattern[0]:02x} {pattern[1]:02x} as "
+                f"{pattern[2]:02x} {pattern[3]:02x} in cycle {second.issue}, which ends its stand-back on {higher:02x}")
+    item.expect(third.pushed == [late], f"decodes {late:02x} in cycle {third.issue}")
+    return item
+
+
+# A third error vetoes the result, and a resolution in flight leaves the component not stale. The
+# discard keeps the retry bit and the stand-back, so the component decodes again once the third
+# error is gone and holds the round.
+def discard_frame(seed):
+    item = DirectedFrame(seed)
+    lower, higher = item.crossed()
+    stray = item.fresh()
+    item.message(0, after_commit(3), stray)
+    item.message(1, 3, item.fresh(), flip=0)
+    item.message(1, after_commit(1), stray)
+    model = item.run()
+    second, third = model.results(item.owner)[1:3]
+    item.expect(not second.committed and second.vetoed and second.stale == 0,
+                f"the result issued in cycle {second.issue} is vetoed on the flip of {stray:02x}")
+    item.expect(third.held == [higher] and third.pushed == [lower],
+                f"decodes again in cycle {third.issue}, holds {higher:02x} and flips {lower:02x}")
+    return item
+
+
+# The result flips a listed round that the component never received, and the partner's flip of it
+# arrives in the commit cycle. The stand-back that it sets outlasts the commit.
+def commit_cycle_stand_back_frame(seed):
+    item = DirectedFrame(seed)
+    listed = item.fresh(higher=True)
+    item.errors[item.owner] = {listed}
+    other = item.fresh()
+    pattern = item.completion([listed, other])
+    for offset, round_ in enumerate(pattern):
+        item.message(0, after_commit(1 + offset), round_)
+    late = item.fresh()
+    item.message(1, after_commit(0), listed)
+    item.message(1, after_commit(1), late)
+    item.message(1, after_commit(14), listed)
+    model = item.run()
+    second, third = model.results(item.owner)[1:3]
+    item.expect(second.dropped == [listed] and second.pushed == [other]
+                and model.event(second.commit, item.owner, listed) == "stand",
+                f"drops {listed:02x} and flips {other:02x} in cycle {second.commit}, and stands back on "
+                f"{listed:02x} in the same cycle")
+    item.expect(model.event(second.commit + 14, item.owner, listed) == "lapse" and third.issue > second.commit + 14,
+                f"decodes {late:02x} only after the second flip of {listed:02x}, in cycle {third.issue}")
+    return item
+
+
+# a flip of a listed round in the commit cycle binds the component to decode again after the
+# commit has cleared the retry bit
+def commit_cycle_retry_frame(seed):
+    item = DirectedFrame(seed)
+    lower, higher = item.crossed()
+    late = item.fresh()
+    item.message(1, after_commit(0), lower)
+    item.message(1, after_commit(1), late)
+    model = item.run()
+    second, third = model.results(item.owner)[1:3]
+    item.expect(second.held == [higher] and second.dropped == [lower] and not second.pushed
+                and model.event(second.commit, item.owner, lower) == "retry",
+                f"holds {higher:02x}, drops {lower:02x} and pushes nothing in cycle {second.commit}, "
+                f"bound to decode again in the same cycle")
+    item.expect(third.held == [higher] and third.pushed == [late],
+                f"decodes again in cycle {third.issue}, holds {higher:02x} and flips {late:02x}")
+    return item
+
+
+# the partner's second flip in the commit cycle ends the stand-back that the commit keeps
+def commit_cycle_lapse_frame(seed):
+    item = DirectedFrame(seed)
+    lower, higher = item.crossed()
+    late = item.fresh()
+    item.message(1, after_commit(0), higher)
+    item.message(1, after_commit(1), late)
+    model = item.run()
+    second, third = model.results(item.owner)[1:3]
+    item.expect(second.held == [higher] and second.pushed == [lower]
+                and model.event(second.commit, item.owner, higher) == "lapse",
+                f"holds {higher:02x} in cycle {second.commit}, and the second flip of it arrives in that cycle")
+    item.expect(third.pushed == [late], f"decodes {late:02x} in cycle {third.issue}")
+    return item
+
+
+# The partner's second and third flips arrive in flight, the third in the cycle before the commit.
+# The round leaves the tracker again but is held, because the component stands back on it once more.
+def late_stand_back_frame(seed):
+    item = DirectedFrame(seed)
+    lower, higher = item.crossed()
+    late = item.fresh()
+    item.message(1, after_commit(-3), higher)
+    item.message(1, after_commit(-1), higher)
+    item.message(1, after_commit(1), late)
+    item.message(1, after_commit(12), higher)
+    model = item.run()
+    second, third = model.results(item.owner)[1:3]
+    item.expect(model.event(second.commit - 1, item.owner, higher) == "stand"
+                and second.held == [higher] and not second.dropped and second.pushed == [lower],
+                f"stands back on {higher:02x} again in cycle {second.commit - 1} and holds it at its commit")
+    item.expect(third.issue > second.commit + 12 and third.pushed == [late],
+                f"decodes {late:02x} only after the fourth flip of {higher:02x}, in cycle {third.issue}")
+    return item
+
+
+# The second flip ends the stand-back in flight and a third arrives in the commit cycle, which takes
+# the round out of the tracker. The commit flips the round and removes it from the list, so the
+# third flip sets no stand-back.
+def removed_round_frame(seed):
+    item = DirectedFrame(seed)
+    lower, higher = item.crossed()
+    late = item.fresh()
+    item.message(1, after_commit(-3), higher)
+    item.message(1, after_commit(0), higher)
+    item.message(1, after_commit(1), late)
+    model = item.run()
+    second, third = model.results(item.owner)[1:3]
+    item.expect(model.event(second.commit, item.owner, higher) == "stand"
+                and not second.held and sorted(second.pushed) == sorted([lower, higher]),
+                f"flips {higher:02x} out of its list in cycle {second.commit}, with a flip of it in that cycle")
+    item.expect(third.pushed == [late], f"decodes {late:02x} in cycle {third.issue}")
+    return item
+
+
+# the partner's flip arrives the cycle after the commit that lists the round
+def added_stand_back_frame(seed, lapse):
+    item = DirectedFrame(seed)
+    listed = item.fresh(higher=True)
+    item.errors[item.owner] = {listed}
+    late = item.fresh()
+    item.message(0, after_commit(1), listed)
+    item.message(0, after_commit(lapse), listed)
+    item.message(0, after_commit(lapse + 1), late)
+    model = item.run()
+    first, second = model.results(item.owner)[:2]
+    item.expect(model.event(first.commit + 1, item.owner, listed) == "stand",
+                f"stands back on {listed:02x} in cycle {first.commit + 1}, after the commit that lists it")
+    item.expect(model.event(first.commit + lapse, item.owner, listed) == "lapse" and second.pushed == [late],
+                f"the second flip ends it in cycle {first.commit + lapse}, and {late:02x} is decoded in cycle "
+                f"{second.issue}")
+    return item
+
+
+def added_retry_frame(seed):
+    item = DirectedFrame(seed)
+    lower = item.fresh(higher=False)
+    higher = item.fresh(higher=True)
+    item.errors[item.owner] = {lower, higher}
+    item.message(0, after_commit(1), lower)
+    item.message(0, after_commit(2), higher)
+    model = item.run()
+    first, second = model.results(item.owner)[:2]
+    item.expect(model.event(first.commit + 1, item.owner, lower) == "retry",
+                f"bound to decode again by {lower:02x} in cycle {first.commit + 1}, after the commit that lists it")
+    item.expect(second.held == [higher] and second.pushed == [lower],
+                f"decodes again over its stand-back in cycle {second.issue}")
+    return item
+
+
+# A vetoed result that no message reached leaves the owner stale, so the next pass skips it and a
+# later index issues without waiting for it. A flip of one of its three errors clears the stale bit,
+# and the owner decodes the other two.
+def stale_frame(seed):
+    item = DirectedFrame(seed)
+    errors = [item.fresh() for _ in range(3)]
+    item.errors[item.owner] = set(errors)
+    state = item.state()
+    if decode(state.s1[item.component], state.s3[item.component], state.parity[item.component], ()).ok:
+        raise RuntimeError(f"seed {seed}: the owner decodes")
+    neighbour = (item.owner + 2) % PER_TILE
+    late = item.fresh()
+    item.message(0, after_commit(2), late, index=neighbour)
+    item.message(0, after_commit(40), errors[0])
+    model = item.run()
+    first, second = model.results(item.owner)[:2]
+    [decoded] = model.results(neighbour)
+    item.expect(not first.committed and first.stale == 1, f"vetoed in cycle {first.commit} with no message")
+    item.expect(second.issue > first.commit + 40 and sorted(second.pushed) == sorted(errors[1:]),
+                f"skipped until the flip of {errors[0]:02x} in cycle {first.commit + 40}, then decodes in cycle "
+                f"{second.issue}")
+    item.expect(decoded.pushed == [late], f"index {neighbour} decodes {late:02x} in cycle {decoded.issue}")
+    return item
+
+
+# Without the vetoed neighbour the pointer waits at the owner while it is in flight and reaches it
+# again in the cycle after its commit, when the decode bank is still taking the commit. The next
+# index has a new error and issues at once unless the owner issues in that cycle.
+def parked_frame(seed, retry):
+    item = DirectedFrame(seed, filler=False)
+    lower, higher = item.crossed()
+    neighbour = (item.owner + 1) % PER_TILE
+    late = item.fresh()
+    item.message(1, 5, late, index=neighbour)
+    if retry:
+        item.message(1, after_commit(0), lower)
+    model = item.run()
+    second = model.results(item.owner)[1]
+    [decoded] = model.results(neighbour)
+    if retry:
+        third = model.results(item.owner)[2]
+        item.expect(model.event(second.commit, item.owner, lower) == "retry" and third.issue == second.commit + 1
+                    and decoded.issue == third.issue + ISSUE_INTERVAL,
+                    f"holds {higher:02x} in cycle {second.commit}, is bound to decode again in that cycle, "
+                    f"decodes again in cycle {third.issue}, and index {neighbour} waits until cycle {decoded.issue}")
+    else:
+        item.expect(second.held == [higher] and len(model.results(item.owner)) == 2
+                    and decoded.issue == second.commit + 2,
+                    f"holds {higher:02x} in cycle {second.commit} and is skipped in the next cycle, so index "
+                    f"{neighbour} issues in cycle {decoded.issue}")
+    return item
+
+
+def standback_case():
+    builders = [commit_retry_frame, commit_stand_back_frame, discard_frame, commit_cycle_stand_back_frame,
+                commit_cycle_retry_frame, commit_cycle_lapse_frame, late_stand_back_frame, removed_round_frame,
+                lambda seed: added_stand_back_frame(seed, 12), lambda seed: added_stand_back_frame(seed, 2),
+                added_retry_frame, stale_frame, lambda seed: parked_frame(seed, False),
+                lambda seed: parked_frame(seed, True)]
+    return [build(12000 + number) for number, build in enumerate(builders)]
+
+
 def tile_cycles(frames):
     blank = {"reset": 0, "valid": 0, "first": 0, "last": 0, "round": 0, "data": 0, "flag": 0,
              "in_valid": 0, "in_index": 0, "in_round": 0, "in_flip": 0, "allow": 0,
@@ -1093,6 +1489,8 @@ def describe_tile(name, frames):
         lines.append(f"  frame {number}: tile {item.number}, pass_limit {item.pass_limit}, "
                      f"{len(model.script)} messages in, {model.stats.get('commit', 0)} commits")
         lines.append(f"    rules: {fired or 'none'}")
+        for note in getattr(item, "notes", []):
+            lines.append(f"    {note}")
     return lines
 
 
@@ -1110,6 +1508,7 @@ CASES = {
 
 TILE_CASES = {
     "tile_tracker": tracker_case,
+    "tile_standback": standback_case,
 }
 
 

@@ -10,7 +10,7 @@ gds = "build/flow/fec_tile/6_final.gds"
 [[extra_bench]]
 top = "fec_tile_tb"
 files = ["tb/fec_tile_tb.sv"]
-plusargs = ["+case=tile_tracker"]
+plusargs = ["+case=tile_tracker", "+case=tile_standback"]
 
 [[mode]]
 name = "func"

@@ -2,7 +2,7 @@
 
 module fec_tile_tb;
 
-  localparam int MAX_CYCLES = 4096;
+  localparam int MAX_CYCLES = 8192;
   localparam int INPUTS = 16;
   localparam int OUTPUTS = 9;
   localparam real WATCHDOG_CYCLES = 2.0 * MAX_CYCLES;
