@@ -24,6 +24,9 @@ module commit_control
   input  logic [JOB_BITS-1:0]                 lookup_job,
   input  logic [FLIP_LIST_SIZE-1:0][7:0]      list_read,
 
+  // stand-back bits of the component in the room stage
+  input  logic [FLIP_LIST_SIZE-1:0]           stand_read,
+
   input  logic                                result_valid,
   input  logic [3:0]                          result_index,
   input  logic                                result_ok,
@@ -74,27 +77,27 @@ module commit_control
                                      input logic [7:0] round);
     tracker_t next;
     logic [3:0][7:0] rounds;
-    logic held;
+    logic present;
     logic placed;
     next = current;
     next.touched = current.touched | touch;
     rounds = current.round;
-    held = 1'b0;
+    present = 1'b0;
     placed = 1'b0;
     if (touch && flip) begin
       for (int e = 0; e < 4; e++) begin
         if (rounds[e] == round) begin
           rounds[e] = 8'd0;
-          held = 1'b1;
+          present = 1'b1;
         end
       end
       for (int e = 0; e < 4; e++) begin
-        if (!held && !placed && rounds[e] == 8'd0) begin
+        if (!present && !placed && rounds[e] == 8'd0) begin
           rounds[e] = round;
           placed = 1'b1;
         end
       end
-      if (!held && !placed) begin
+      if (!present && !placed) begin
         next.overflow = 1'b1;
       end
     end
@@ -134,6 +137,9 @@ module commit_control
   logic [3:0]                             room_other;
   logic                                   room_full;
   logic [3:0][7:0]                        room_round;
+  logic [FLIP_LIST_SIZE-1:0]              list_match;
+  logic [FLIP_LIST_SIZE-1:0]              room_stand;
+  logic [3:0]                             room_held;
 
   // commit stage registers
   logic [3:0]                             index_q;
@@ -146,8 +152,9 @@ module commit_control
   logic [3:0]                             listed_q;
   logic [FLIP_LIST_SIZE-1:0]              free_q;
   logic [15:0]                            table_q;
-  logic [3:0][7:0]                        held_q;
+  logic [3:0][7:0]                        tracker_q;
   logic [3:0]                             tracked_q;
+  logic [3:0]                             unheld_q;
   logic [3:0]                             other_q;
   logic                                   full_q;
   logic                                   overflow_q;
@@ -157,8 +164,8 @@ module commit_control
   logic                                   touch;
   logic                                   hit;
   logic [3:0]                             round_match;
-  logic [3:0]                             held_match;
-  logic                                   held;
+  logic [3:0]                             tracker_match;
+  logic                                   in_tracker;
   logic                                   in_flips;
   logic [3:0]                             toggle;
   logic [3:0]                             keep_base;
@@ -172,8 +179,8 @@ module commit_control
   logic [7:0]                             flip_s1;
   logic [7:0]                             flip_s3;
   logic [2:0]                             kept;
-  logic [FLIP_LIST_SIZE-1:0]              list_match;
   logic                                   moved;
+  logic [FLIP_LIST_SIZE-1:0]              held_entry;
 
   // deferred flip list write
   logic [3:0]                             write_keep;
@@ -280,6 +287,23 @@ module commit_control
     end
   end
 
+  // Held rounds are found one cycle ahead, from the stand-back bits with this cycle's message
+  // applied. Only a message can change those bits before the commit, because the component
+  // is in the pipeline.
+  always_comb begin
+    for (int e = 0; e < FLIP_LIST_SIZE; e++) begin
+      list_match[e] = list[e] == message_round;
+    end
+  end
+
+  assign room_stand = stand_read ^ ({FLIP_LIST_SIZE{room_touch & message_flip & message_higher}} & list_match);
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      room_held[j] = |(room_match[j] & room_stand);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       commit_valid <= 1'b0;
@@ -302,8 +326,10 @@ module commit_control
       listed_q <= room_listed;
       free_q <= room_free;
       table_q <= room_table;
-      held_q <= room_round;
+      tracker_q <= room_round;
       tracked_q <= room_tracked;
+      // flips that are not held, registered so that the commit logic keeps its depth
+      unheld_q <= room_flip & ~room_held;
       other_q <= room_other;
       full_q <= room_full;
       overflow_q <= room_tracker.overflow;
@@ -320,16 +346,17 @@ module commit_control
       round_match[j] = message_round == round_q[j];
     end
     for (int e = 0; e < 4; e++) begin
-      held_match[e] = message_round == held_q[e];
+      tracker_match[e] = message_round == tracker_q[e];
     end
   end
 
-  // a flip message for one of the result's flips toggles only that flip, so the room check
-  // picks one of five lookups made from the registers
-  assign held = |held_match;
+  // A flip message for one of the result's flips toggles only that flip, so the room check
+  // picks one of five lookups made from the registers. A held flip stays dropped even when
+  // the message takes its round out of the tracker.
+  assign in_tracker = |tracker_match;
   assign in_flips = |(round_match & flip_q);
-  assign toggle = {4{hit}} & round_match & flip_q;
-  assign keep_base = flip_q & ~tracked_q;
+  assign toggle = {4{hit}} & round_match & unheld_q;
+  assign keep_base = unheld_q & ~tracked_q;
   assign keep_flip = keep_base ^ toggle;
   assign keep = action_q & (~flip_q | keep_flip);
 
@@ -342,8 +369,8 @@ module commit_control
     end
   end
 
-  assign overflow_now = overflow_q | (hit & ~held & full_q);
-  assign untracked_now = (|(other_q & ~({4{hit}} & held_match))) | (hit & ~held & ~in_flips & ~full_q);
+  assign overflow_now = overflow_q | (hit & ~in_tracker & full_q);
+  assign untracked_now = (|(other_q & ~({4{hit}} & tracker_match))) | (hit & ~in_tracker & ~in_flips & ~full_q);
   assign commit = commit_valid & ok_q & ~overflow_now & ~untracked_now & room_now;
 
   assign commit_index = index_q;
@@ -370,13 +397,16 @@ module commit_control
 
   // A message in the commit cycle acts after the commit, so its stand-back and retry bits
   // travel with the update. The stand-back stays on its entry unless the commit toggles the round.
+  // The decode bank keeps its bits under this mask, so the entries of held rounds are kept
+  // and a message that ends their stand-back in this cycle still clears them.
+  assign moved = |(keep_flip & round_match);
+
   always_comb begin
-    for (int e = 0; e < FLIP_LIST_SIZE; e++) begin
-      list_match[e] = list[e] == message_round;
+    held_entry = '0;
+    for (int j = 0; j < 4; j++) begin
+      held_entry = held_entry | ({FLIP_LIST_SIZE{~unheld_q[j]}} & match_q[j]);
     end
   end
-
-  assign moved = |(keep_flip & round_match);
 
   always_ff @(posedge clk) begin
     update_index <= index_q;
@@ -386,7 +416,7 @@ module commit_control
     update_parity <= ^keep_flip;
     update_stale <= ~touch & ~commit & ~touched_q;
     update_retry <= hit & ~message_higher & (|list_match);
-    update_stand <= {FLIP_LIST_SIZE{hit & message_higher & ~moved}} & list_match;
+    update_stand <= ({FLIP_LIST_SIZE{hit & message_higher & ~moved}} & list_match) | held_entry;
   end
 
   // kept actions packed in order for the queue

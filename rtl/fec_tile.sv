@@ -128,6 +128,7 @@ module fec_tile
   logic [3:0][7:0]                toggle_round;
   logic                           toggle_message;
   logic [FLIP_LIST_SIZE-1:0]      added_stand;
+  logic [FLIP_LIST_SIZE-1:0]      stand_read;
   logic [FLIP_LIST_SIZE-1:0][7:0] list_read;
   logic [4:0]                     queue_count;
 
@@ -268,6 +269,8 @@ module fec_tile
     .read_parity    (read_parity),
     .read_slot_round(read_slot_round),
     .read_slot_valid(read_slot_valid),
+    .stand_index    (result_index),
+    .stand_read     (stand_read),
     .dirty          (dirty),
     .suspended      (suspended)
   );
@@ -332,6 +335,7 @@ module fec_tile
     .lookup_valid       (lookup_valid),
     .lookup_job         (lookup_job),
     .list_read          (list_read),
+    .stand_read         (stand_read),
     .result_valid       (result_valid),
     .result_index       (result_index),
     .result_ok          (result_veto == '0),

@@ -45,6 +45,10 @@ module tile_decode_bank
   output logic [ERASURE_SLOTS-1:0][7:0]                         read_slot_round,
   output logic [ERASURE_SLOTS-1:0]                              read_slot_valid,
 
+  // component in the commit control's room stage
+  input  logic [3:0]                                            stand_index,
+  output logic [FLIP_LIST_SIZE-1:0]                             stand_read,
+
   output logic [COMPONENTS_PER_TILE-1:0]                        dirty,
   output logic [COMPONENTS_PER_TILE-1:0]                        suspended
 );
@@ -54,6 +58,7 @@ module tile_decode_bank
   logic [COMPONENTS_PER_TILE-1:0]                        parity;
   logic [COMPONENTS_PER_TILE-1:0][ERASURE_SLOTS-1:0][7:0] slot_round;
   logic [COMPONENTS_PER_TILE-1:0][ERASURE_SLOTS-1:0]      slot_valid;
+  logic [COMPONENTS_PER_TILE-1:0][FLIP_LIST_SIZE-1:0]    stand;
   logic [7:0]                                            message_cube;
   logic                                                  added;
 
@@ -158,6 +163,7 @@ module tile_decode_bank
     assign parity[x] = parity_now;
     assign slot_round[x] = slot_round_q;
     assign slot_valid[x] = slot_valid_now;
+    assign stand[x] = stand_q;
     // the update is selected last, since it arrives late
     assign standing = (|(stand_q | ({FLIP_LIST_SIZE{update_match}} & added_stand))) & ~retry_q;
     assign standing_commit = (|(stand_q & update_stand)) & ~update_retry;
@@ -170,5 +176,6 @@ module tile_decode_bank
   assign read_parity = parity[read_index];
   assign read_slot_round = slot_round[read_index];
   assign read_slot_valid = slot_valid[read_index];
+  assign stand_read = stand[stand_index];
 
 endmodule
