@@ -1400,12 +1400,34 @@ def parked_frame(seed, retry):
     return item
 
 
+# Three passing rounds flipped twice in flight leave the tracker's first three entries free and its
+# last one holding a round of the result. The partner's flip of a second round of the result comes
+# in the cycle before the commit and takes the first entry, so both are dropped and the third
+# flip commits. A placement that the last entry did not see would overflow the tracker.
+def tracker_hole_frame(seed):
+    item = DirectedFrame(seed)
+    first, second, kept = item.fresh(), item.fresh(), item.fresh()
+    item.errors[item.owner] = {first, second, kept}
+    item.flags[item.owner] = {first, second}
+    passing = [item.fresh() for _ in range(3)]
+    for offset, round_ in enumerate(passing + [first] + passing, start=1):
+        item.message(0, offset, round_)
+    item.message(0, DECODE_LATENCY - 1, second)
+    model = item.run()
+    decision = model.results(item.owner)[0]
+    item.expect(decision.committed and sorted(decision.dropped) == sorted([first, second])
+                and decision.pushed == [kept],
+                f"drops {first:02x} and {second:02x}, the second flipped in cycle {decision.commit - 1} into a free "
+                f"tracker entry below {first:02x}, and flips {kept:02x} in cycle {decision.commit}")
+    return item
+
+
 def standback_case():
     builders = [commit_retry_frame, commit_stand_back_frame, discard_frame, commit_cycle_stand_back_frame,
                 commit_cycle_retry_frame, commit_cycle_lapse_frame, late_stand_back_frame, removed_round_frame,
                 lambda seed: added_stand_back_frame(seed, 12), lambda seed: added_stand_back_frame(seed, 2),
                 added_retry_frame, stale_frame, lambda seed: parked_frame(seed, False),
-                lambda seed: parked_frame(seed, True)]
+                lambda seed: parked_frame(seed, True), tracker_hole_frame]
     return [build(12000 + number) for number, build in enumerate(builders)]
 
 
