@@ -577,6 +577,58 @@ def commit_cycle_frame(tile):
     raise RuntimeError(f"no flip reaches a component of tile {tile} in its commit cycle")
 
 
+class BlindCommit(Window):
+    """Decides each commit as if a flip of a round outside the result, new to the tracker in the
+    commit cycle, had not arrived."""
+
+    def commit(self, tile, flight, cycle, pushes):
+        message = tile.inbox
+        if message is not None and message.flip and message.index == flight.index \
+                and message.round not in flight.result.flips and message.round in flight.tracker:
+            flight.tracker.remove(message.round)
+            self.stats["blind"] += 1
+        return super().commit(tile, flight, cycle, pushes)
+
+
+# The owner sits four clean indices after its tile's start and issues in window cycle 4. It
+# resolves the erased error that it shares with a start component and flips three correct erased
+# bits, as in the conflicts case. The partner's flip of the shared bit reaches it in its own commit
+# cycle, new to the tracker and outside the result, so the result is discarded and the ends of the
+# hidden pattern correct the row. At pass limit 1 the three wrong flips of a commit would stay.
+def untracked_commit_frame(seed, tile):
+    item = Frame(seed, pass_limit=1)
+    rng = item.rng
+    owner = component(tile, (tile + 4) % PER_TILE)
+    partner = start_of(int(rng.choice([other for other in range(TILES) if other != tile])))
+    used = {start_of(other) for other in range(TILES)} | {component(tile, index) for index in range(PER_TILE)}
+    resolution_structure(item, owner, partner, rng, used)
+    item.run()
+    window = item.result.window
+    issue = window.issues[owner][0]
+    flip = next((message for message in window.messages if message.source == partner and message.target == owner
+                 and message.flip), None)
+    if issue != 4 or flip is None or flip.arrival != issue + DECODE_LATENCY \
+            or window.stats.get("discard_untracked") != 1 or item.residual():
+        return None
+    data = fec.as_bits(item.data)
+    state = fec.receive(data, fec.as_bits(item.flags))
+    blind = BlindCommit(state, item.pass_limit).run()
+    wrong = int((fec.output_bits(data, state) != item.sent).sum())
+    if not blind.stats.get("blind") or not wrong:
+        return None
+    item.notes.append(f"component {owner} takes the flip of round {flip.round:02x} from {partner} in its commit "
+                      f"cycle {flip.arrival} and discards its result; a commit would leave {wrong} wrong bits")
+    return item
+
+
+def untracked_case():
+    for seed in range(13000, 13050):
+        item = untracked_commit_frame(seed, 1)
+        if item is not None:
+            return [item]
+    raise RuntimeError("no untracked flip reached tile 1 in a commit cycle")
+
+
 # flip list without room
 
 def ring(item, members):
@@ -1526,6 +1578,7 @@ CASES = {
     "passes": passes_case,
     "clean": clean_case,
     "directed": directed_case,
+    "untracked": untracked_case,
 }
 
 TILE_CASES = {

@@ -845,6 +845,8 @@ module baddeck_fec_tb;
 
   // runs
 
+  int frames_sent;
+
   // frames follow each other without a gap while their pass limits agree
   task automatic send_case(input int slot, input bit gaps);
     int tag;
@@ -867,18 +869,28 @@ module baddeck_fec_tb;
       end
     end
     wait_outputs();
-    if (frames_out != slot_frames[slot]) begin
-      fail($sformatf("%0d frames left the block, %0d were sent", frames_out, slot_frames[slot]));
+    frames_sent += slot_frames[slot];
+    if (frames_out != frames_sent) begin
+      fail($sformatf("%0d frames left the block, %0d were sent", frames_out, frames_sent));
     end
     check_counters($sformatf("after the %s frames", slot_name[slot]));
   endtask
 
+  // +then=NAME sends a second case after the first, in the same run
   task automatic run_back_to_back(input string name, input bit figures);
     real throughput;
+    string then_name;
 
     load_case(0, name);
+    then_name = "";
+    if ($value$plusargs("then=%s", then_name)) begin
+      load_case(1, then_name);
+    end
     startup(1'b1);
     send_case(0, 1'b0);
+    if (then_name != "") begin
+      send_case(1, 1'b0);
+    end
 
     if (figures) begin
       read_expect(STATUS_ADDR, 32'h1, "after the workload");
@@ -1358,6 +1370,7 @@ module baddeck_fec_tb;
     current_frame.last_cycle = 0;
     out_word = -1;
     frames_out = 0;
+    frames_sent = 0;
     first_out_cycle = -1;
     last_out_cycle = -1;
     latency_min = 32'h7fffffff;
