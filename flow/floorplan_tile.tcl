@@ -12,9 +12,11 @@ remove_buffers
 source flow/scan_swap.tcl
 
 # outline
-# The core takes the scan netlist and its taps at the target utilization. Its
-# shape lets four columns and four rows of tiles, their channels, the north
-# band and the south strip fill a die of the target aspect.
+# The outline was sized from the synthesized cell area at the target utilization,
+# so that four columns and four rows of tiles, their channels, the north band and
+# the south strip fill a die of the target aspect. It is frozen in the pin file's
+# die line since the top was planned around it. The size that the current netlist
+# would give is reported beside it.
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -38,8 +40,16 @@ foreach pass {1 2} {
 
 # a width of 4 mod 8 sites puts the pins of mirrored copies on the top's tracks
 set sites [expr {8 * round(($core_width + 2 * $tile_inset) / $site_width / 8.0 - 0.5) + 4}]
-set width [expr {$sites * $site_width}]
-set height [expr {round(($core_height + 2 * $tile_inset) / $row_height) * $row_height}]
+set sized_width [expr {$sites * $site_width}]
+set sized_height [expr {round(($core_height + 2 * $tile_inset) / $row_height) * $row_height}]
+
+source flow/pin_file.tcl
+lassign [dict get [read_pin_file $::env(PINS)] die] width height
+set frozen_core [expr {($width - 2 * $tile_inset) * ($height - 2 * $tile_inset)}]
+puts [format "floorplan: sized for %.1f%%: %.3f x %.3f um, frozen: %.3f x %.3f um at %.1f%%" \
+  [expr {100 * $tile_utilization}] $sized_width $sized_height $width $height \
+  [expr {100 * ($cell_area + $taps * $tap_area) / $frozen_core}]]
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $width $height] \
   -core_area [list $tile_inset $tile_inset [expr {$width - $tile_inset}] [expr {$height - $tile_inset}]]
@@ -48,7 +58,6 @@ source $platform/openRoad/make_tracks.tcl
 # pins
 # Every port takes its edge, layer and place from the tile's pin file.
 suppress_message PPL 70
-source flow/pin_file.tcl
 place_pins_from_file $::env(PINS)
 
 set placed 0
