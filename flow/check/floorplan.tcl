@@ -38,10 +38,33 @@ set die [$block getDieArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
 
+# A miss listed in signoff/pending under the key below is reported as open and
+# does not fail the check, as sign-off treats its own listed misses. A listed
+# key under which nothing fails is a failure, so that the row is removed.
+set listed {}
+if {[file exists signoff/pending]} {
+  set pending_file [open signoff/pending]
+  foreach line [split [read $pending_file] \n] {
+    if {[regexp {^\s*([^#\s]\S*)} $line -> key]} {
+      lappend listed $key
+    }
+  }
+  close $pending_file
+}
+set open_items {}
+
 if {$design eq $tile} {
   set target [expr {100.0 * $tile_utilization}]
-  if {abs($utilization - $target) > $utilization_tolerance} {
-    lappend failures [format "utilization %.1f%%, target %.1f +- %.1f" $utilization $target $utilization_tolerance]
+  set key $design.floorplan.utilization
+  set miss [format "utilization %.1f%%, target %.1f +- %.1f" $utilization $target $utilization_tolerance]
+  if {abs($utilization - $target) <= $utilization_tolerance} {
+    if {$key in $listed} {
+      lappend failures "signoff/pending lists $key, under which nothing fails"
+    }
+  } elseif {$key in $listed} {
+    lappend open_items $miss
+  } else {
+    lappend failures $miss
   }
 
   # the die that four by four tiles, channels, band and strip make
@@ -259,6 +282,9 @@ if {$design ne $tile} {
 
 puts [format "check: %s %s, die %.2f x %.2f um, utilization %.1f%%, aspect %.3f, %d scan flops" \
   $design $stage $width $height $utilization $aspect $scan_flops]
+foreach item $open_items {
+  puts "check: OPEN $item (listed in signoff/pending)"
+}
 foreach failure $failures {
   puts "check: FAIL $failure"
 }
@@ -266,4 +292,8 @@ if {[llength $failures]} {
   puts "check: floorplan checks fail"
   exit 1
 }
-puts "check: pass floorplan checks"
+if {[llength $open_items]} {
+  puts "check: pass floorplan checks, with [llength $open_items] listed miss open"
+} else {
+  puts "check: pass floorplan checks"
+}
