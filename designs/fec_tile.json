@@ -61,7 +61,7 @@
       "+test=gaps +seed=3",
       "+test=erasures",
       "+test=burst",
-      "+test=conflicts",
+      "+test=conflicts +then=untracked",
       "+test=fliplist",
       "+test=directed",
       "+test=passes",
