@@ -217,7 +217,12 @@ writes from the reference model's decode window of that tile with the exchange
 centre replaced by a script of incoming messages, and it compares the exchange
 output, the flip bits and the failed count with the model in every cycle. The
 command counts an extra bench in the mutant and coverage checks of CI, but not
-at a release.
+at a release. A second run of the tile testbench takes the case
+``tests/cases/tile_standback``, fifteen frames of tile 5 whose exchange input
+is scripted against the tile's own issues, so that the events of the
+stand-back rule meet in chosen cycles (commits that clear or keep stand-back
+and retry bits, messages in the commit cycle and in the cycle before it, and
+held rounds).
 
 The table lists the survivors of the sign-off runs ``fec_tile.r07c`` and
 ``baddeck_fec.r08`` and what answers each now. Equivalent means that no legal
@@ -278,6 +283,30 @@ top   106    length hold enabled in every cycle  Equivalent. The hold register i
 top   109    queue entry 15 index write, slot 0  Caught by burst frame 3. The leading flip of a
              inverted (tile 10)                  commit in entry 15 leaves with the previous
                                                  result's index.
+tile  94     room tracker placement lost after   Caught by ``tile_standback`` frame 14. The
+             entry 1                             mutant writes a round placed in entry 0 or 1 into
+                                                 entry 3 as well, or overflows when entry 3 is
+                                                 taken. The frame frees entries 0 to 2 and takes
+                                                 entry 3, and the partner's flip of a second round
+                                                 of the result arrives in the cycle before the
+                                                 commit. The model drops both rounds and commits
+                                                 the third flip, and the mutant discards the
+                                                 result.
+top   10     ``message_component[6]`` stuck at 1 Equivalent. Bit 6 is bit 2 of the tile index,
+             (tile 5)                            which is 1 in tile 5.
+top   29     ``~in_flips`` stuck at 0 in         Caught by the case ``untracked``, run after
+             ``untracked_now`` (tile 1)          ``conflicts``. Component 21 of tile 1 takes its
+                                                 partner's flip in its own commit cycle, for a
+                                                 round that is neither tracked nor among the
+                                                 result's flips, so the result must be discarded.
+                                                 The mutant commits it and leaves 3 wrong bits.
+top   100    reset term of a decode bank's clock Undecided. The command's proof did not finish.
+             gate stuck at 0 (tile 12)           The registers that the reset clears (slot valid,
+                                                 stale, stand-back and retry bits) are written
+                                                 again at the load that starts each window, so the
+                                                 mutant can matter only before the first load
+                                                 after a reset. This was read from the RTL and is
+                                                 not proved.
 ===== ====== =================================== ================================================
 
 Tile mutants 98, 109 and 110 change the tracker only when a component in
@@ -316,3 +345,9 @@ runs of the top. The top's mutants were not run again, because nothing that
 the top testbench runs changed. With the top's cases the run
 ``mutants_tests.top`` catches 29 of 30 over all modules and 17 of 20 in
 control logic, leaving 30, 91, 105 and 106.
+
+With the stand-back rule the draws changed. The runs ``fec_tile.cases`` and
+``baddeck_fec.cases`` (bench, coverage and mutants) catch 28 of 30 tile
+mutants over all modules and 19 of 20 in control logic, leaving 4, 12 and
+90, and 29 of 30 top mutants over all modules and 16 of 20 in control logic,
+leaving 10, 91, 100, 105 and 106.
