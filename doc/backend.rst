@@ -35,9 +35,28 @@ target                    builds
 ``top-final-views``       ``build/flow/baddeck_fec/final/``: the same for the top
 ``tile-final-check``,     the design checks of ``flow/check/design.tcl`` on
 ``top-final-check``       the final database
-``signoff-run``           sign-off of the tile, then of the top
-``signoff``               everything from a clean checkout, then sign-off
+``signoff-tile``,         sign-off of one level, once its layout and views
+``signoff-top``           are built
+``signoff``               everything from a clean checkout, sign-off of both
+                          levels and the project's checks
 ========================= ===================================================
+
+``make signoff`` runs the tile's sign-off and the checks of the RTL beside
+the top's flow, each part a make of its own at a fixed number of jobs, so
+the flow never waits behind a check. The top's sign-off then runs alone,
+followed by the checks of the layout. Beside those checks and another
+sign-off run, the top's sign-off was killed for memory in run r15, with
+17.7 GB in its main process.
+
+Every stage runs at a fixed thread count: the tile at 8 threads through
+placement and 4 from the clock tree on, the top at 12
+(``TILE_PLACE_THREADS``, ``TILE_THREADS`` and ``TOP_THREADS`` in
+``flow/flow.mk``). These are the counts at which the recorded runs r09 and
+r14 were made, and ``THREADS=N`` on the command line overrides all of them.
+At these counts run r15 rebuilt both levels from a clean checkout and
+repeated r09's tile exactly. Its top has the same cells, places and wires as
+r14's, and only two hold buffers on the stream inputs and their output nets
+came out with their names swapped (see the run's record).
 
 Corners and repair
 ------------------

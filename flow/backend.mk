@@ -158,19 +158,15 @@ checks: $(CHECKS_LAYOUT) $(CHECKS_RTL)
 checks-bad: $(CHECKS_BAD_LAYOUT) $(CHECKS_BAD_RTL)
 
 # Every part runs even when an earlier one fails. The tile's sign-off and
-# the RTL's checks run beside the top's flow, and the layout's checks beside
-# the top's sign-off, each make at a fixed number of jobs. If the flow fails,
-# the rest runs one part after another.
+# the RTL's checks run beside the top's flow, each make at a fixed number of
+# jobs. The top's sign-off then runs alone, because it held 17.7 GB in one
+# process when it was killed for memory beside the layout's checks and a
+# second sign-off run, and the layout's checks follow it.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -j2 -k signoff-tile top-final top-final-views & flow=$$!; \
 	$(MAKE) --no-print-directory -j2 -k $(CHECKS_RTL) $(CHECKS_BAD_RTL) || status=1; \
-	if wait $$flow; then \
-	  $(MAKE) --no-print-directory -k signoff-top & top=$$!; \
-	  $(MAKE) --no-print-directory -j2 -k $(CHECKS_LAYOUT) $(CHECKS_BAD_LAYOUT) || status=1; \
-	  wait $$top || status=1; \
-	else \
-	  status=1; \
-	  $(MAKE) --no-print-directory -k signoff-top $(CHECKS_LAYOUT) $(CHECKS_BAD_LAYOUT); \
-	fi; \
+	wait $$flow || status=1; \
+	$(MAKE) --no-print-directory -k signoff-top || status=1; \
+	$(MAKE) --no-print-directory -j2 -k $(CHECKS_LAYOUT) $(CHECKS_BAD_LAYOUT) || status=1; \
 	exit $$status

@@ -130,8 +130,10 @@ Other targets: `make cases` regenerates the expected outputs, `make flow`
 builds both levels through placement, `make checks` runs the project's own
 checks on the final layout and the RTL (`make checks-bad` shows each refusing
 a damaged input), and `make signoff` rebuilds every level to GDS, runs
-sign-off on the tile and then the top, and runs both sets of checks. A stage
-reruns only when the content of its inputs changes. `build/` may be a link to
+sign-off on each level and both sets of checks (the tile's sign-off and the
+checks of the RTL beside the top's flow). A stage reruns only when the
+content of its inputs changes, and each stage runs at the thread count of
+the recorded runs (back-end document), so that a rebuild repeats them. `build/` may be a link to
 a cache folder. `make handoff` collects the hand-off views of both levels
 (GDS, abstract LEF, netlist, SPEF, the SDC of each mode, Liberty at SS, TT
 and FF) into `build/handoff/<level>/`, `make workload-figures-netlist` measures
