@@ -8,7 +8,8 @@ latency, the workload figures on the final netlists, timing of the whole
 hierarchy flat, and the floorplan and threshold voltage targets. ``make
 checks`` runs them on the final layout and the RTL,
 and ``make checks-bad`` runs each on a damaged input that it must refuse.
-``make signoff`` runs both after the sign-off runs.
+``make signoff`` runs both, the RTL's checks beside the top's flow and the
+layout's after the top's sign-off.
 
 ================================ ============================ ==========================================
 check                            target                       bar

@@ -5,7 +5,9 @@ baddeck-fec is delivered as one hard macro, ``baddeck_fec``, of 556.308 x
 463.590 um on ASAP7. It contains sixteen copies of the hardened tile
 ``fec_tile`` and three fakeram7_256x256 SRAMs, which have no layout in the
 kit and only a typical Liberty view. The figures below come from run r14 of
-the top, built on run r09 of the tile, unless a table names another run.
+the top, built on run r09 of the tile, unless a table names another run. Run
+r15, one ``make signoff`` from a clean checkout, rebuilt both levels with
+the same cells, places and wires.
 
 Views
 -----
@@ -266,11 +268,10 @@ outputs from the view's arc alone.
 Open items
 ----------
 
-The tile signs off (run r09) and passes ``signoff run --release`` in this
-revision. The top's whole sign-off run r14 ends in ``SIGNOFF PASS
-baddeck_fec``, and the project's own checks pass on it, so the views above
-come from a signed-off layout at each level. Not yet done are one ``make
-signoff`` from a clean checkout, which rebuilds both levels from the RTL, and
-the top's release run that follows it. Two faults of the decoding rule from
-the second review round (design review R14 and R15) are open, and the RTL
-implements the rule as the specification states it.
+Both levels sign off in run r15, one ``make signoff`` from a clean
+checkout, and the project's own checks pass on that layout, so the views
+above come from a signed-off layout at each level. The tile passes ``signoff
+run --release`` on it. The top's release run on it is not yet made. Two
+faults of the decoding rule from the second review round (design review R14
+and R15) are open, and the RTL implements the rule as the specification
+states it.

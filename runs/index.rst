@@ -24,6 +24,8 @@ r11 top, balanced on routes   baddeck_fec sign-off     +12.2    0.0       -26.3 
 r12 top, calibrated balance   baddeck_fec sign-off     -9.7     -9.7      -14.9     0          7 / 0        6,058+19    560, 676   5,392 um2, 63.6% [1]_
 r13 top, heads at their pins  baddeck_fec sign-off     +9.7     0.0       +0.7      0          6 / 0        6,998+101   564, 679   5,462 um2, 63.6% [1]_
 r14 r13 with slew, skew ECO   baddeck_fec sign-off     +9.7     0.0       +0.7      0          6 / 0        6,998+101   564, 679   5,462 um2, 63.6% [1]_
+r15 clean rebuild, tile       fec_tile    sign-off     +12.5    0.0       +9.9      0          0 / 0        3,647+52    281        5,652 um2, 63.7%
+r15 clean rebuild, top        baddeck_fec sign-off     +9.7     0.0       +0.7      0          6 / 0        6,998+101   564, 679   5,462 um2, 63.6% [1]_
 === ========================= =========== ============ ======== ========= ========= ========== ============ =========== ========== ====================
 
 Hold is the worst hold slack at FF. DRC gives the router's markers, then the
@@ -38,7 +40,9 @@ flow's final report; its router markers were mended in the ECO stage, as
 were those of r12 and r13. The slack and hold of r12 to r14 are sign-off's;
 r12's setup miss is a scan input, and the exchange request meets setup by
 5.5 ps in r12 and 9.7 ps in r13 and r14. r14 is r13's routed database
-through the ECO stage again, and signs off the top. "not kept" marks a figure whose log was
+through the ECO stage again, and signs off the top. r15 is one ``make
+signoff`` from a clean checkout, which repeated r09's tile and r14's top
+(runs/r15_clean_rebuild.rst). "not kept" marks a figure whose log was
 overwritten by a later run.
 
 .. [1] Top utilization counts the sixteen tiles and three SRAMs as macros.

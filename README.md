@@ -10,44 +10,44 @@ It is built for ASAP7 at 1.0 GHz.
 
 ![plan view of the top level](runs/top_plan.png)
 
-The top's final layout (run r14), cells coloured by the module that they
+The top's final layout (run r14, which r15 repeated), cells coloured by the module that they
 belong to: the 4 x 4 tiles, the three SRAMs in the north band with the stream
 logic around them, and the exchange on the central cross of channels. The
 routed signal metal of the top is in [runs/top_routed.png](runs/top_routed.png)
 and that of the tile in [runs/tile_routed.png](runs/tile_routed.png).
 
-Both levels pass their whole sign-off runs: the tile in run r09 (`SIGNOFF PASS
-fec_tile`, and `signoff run --release` on this revision), the top in run r14
-(`SIGNOFF PASS baddeck_fec`). Release 1.0 is not made yet, because it follows
-one `make signoff` from a clean checkout, which has not been run on this
-revision (see *Status* and *Release*).
+Both levels sign off. Run r15, one `make signoff` from a clean checkout of
+commit f6c8bbb, rebuilt both from the RTL and ended in `SIGNOFF PASS
+fec_tile` and `SIGNOFF PASS baddeck_fec` with the project's checks passing.
+It repeated the tile of run r09 and the top of run r14 (see *Status*).
+Release 1.0 is not made yet (see *Release*).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| information throughput | at least 106.25 Gb/s | 111.53 Gb/s (K = 28,441 bits each 255 cycles), RTL and final netlist | workload-figures on the RTL and on r14's netlist; bench in sign-off r14 |
+| information throughput | at least 106.25 Gb/s | 111.53 Gb/s (K = 28,441 bits each 255 cycles), RTL and final netlist | workload-figures on the RTL and on the final netlists of r15; bench in sign-off r15 |
 | latency, last word in to first word out | at most 280 cycles, the same for every frame | 261 cycles, spread 0 | as above |
 | exchange latency without contention | at most 3 cycles | 3 cycles over the workload's 470 uncontended messages; 4 to 5 cycles for the 40 contended | workload-figures as above |
-| core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C; hold at FF | setup +12.5 ps at SS, hold +9.9 ps at FF | sign-off r09, e4f6c1c; release run of this revision |
-| core clock, top | 1.0 GHz at SS; hold at FF | setup +9.7 ps at SS (the exchange request), hold +0.7 ps at FF, +11.9 ps at TT and +21.1 ps at SS, in both modes | sign-off r14, b3c01f1 |
-| tile size | about 24,000 cells | 38,682 cells at CHIEN_P = 24 | r09 synthesis, 6f341a2 |
-| top own size | about 16,000 cells | 28,027 cells | synthesis of the frozen RTL, 6f341a2 |
-| tile utilization | 58% | 57.8% floorplan, 59.4% placed | r09 |
-| die | 1.2:1, long edge north | 556.3 x 463.6 um, 1.200 | r09, r14 |
-| channels between tiles | at most 12 um | 11.88 um (columns), 10.53 um (rows) | r14 |
-| SLVT share | at most 25% of cells | 2.2% tile, 0.9% top (final) | tile-final-check on r09, top-final-check on r14 |
-| static IR drop | 3% in all, 0.5% tile and 2.5% top | 0.14% tile, 1.42% (VDD 1.42%, VSS 1.40%) top | r09, r14 |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 19 (28 and 16 in the release run, where the extra bench case does not count), top 29 and 17 | r09 and the tile's release run, r14 sign-off |
-| coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | the tile's release run, r14 sign-off |
-| scan chains | every chain shifts | tile 4 chains, top 9 chains (up to 10,034 flops), intact | scan-tile on r09, scan-top on r14 |
-| data slew | at most 320 ps (Liberty) | met at every corner, worst 310.8 ps at SS (ingress/_2407_/A); r13 had one net at 346.0 ps | r14 sign-off |
-| DRC | no class of error beyond a stock block's | met at both levels | r14 sign-off, r09 |
-| four-state simulation | no control output unknown after reset | none unknown (RTL) | xprop |
-| port register skew | at most 50 ps | top 40.1 ps at SS, 33.8 ps at TT, 34.2 ps at FF; tile 13.7 ps | r14 sign-off, r09 |
-| clock pin slew | at most 60 ps at TT | top 40.5 ps, tile 26.3 ps | r14 sign-off, r09 |
-| clock skew, flat | at most 100 ps (project bar, with the centre's 85 ps lead and the SRAMs' 40 ps lag taken off) | 77.0 ps at SS; flat setup and hold met in both modes at SS and FF | flat-timing on r14 |
-| power | reported | 171.6 mW at TT in the workload (SRAMs estimated) | r14 sign-off, tile r09 |
+| core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C; hold at FF | setup +12.5 ps at SS, hold +9.9 ps at FF | sign-off r15 (as r09), f6c8bbb; its release run |
+| core clock, top | 1.0 GHz at SS; hold at FF | setup +9.7 ps at SS (the exchange request), hold +0.7 ps at FF, +11.9 ps at TT and +21.1 ps at SS, in both modes | sign-off r15 (as r14), f6c8bbb |
+| tile size | about 24,000 cells | 38,682 cells at CHIEN_P = 24 | r15 synthesis (as r09), RTL of 6f341a2 |
+| top own size | about 16,000 cells | 28,027 cells | r15 synthesis, RTL of 6f341a2 |
+| tile utilization | 58% | 57.8% floorplan, 59.4% placed | r09, r15 |
+| die | 1.2:1, long edge north | 556.3 x 463.6 um, 1.200 | r15 |
+| channels between tiles | at most 12 um | 11.88 um (columns), 10.53 um (rows) | r15 |
+| SLVT share | at most 25% of cells | 2.2% tile, 0.9% top (final) | tile-final-check and top-final-check in r15 |
+| static IR drop | 3% in all, 0.5% tile and 2.5% top | 0.14% tile, 1.42% (VDD 1.42%, VSS 1.40%) top | sign-off r15 |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 19 (28 and 16 in the release run, where the extra bench case does not count), top 29 and 17 | sign-off r15 and the tile's release run |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off r15 |
+| scan chains | every chain shifts | tile 4 chains, top 9 chains (up to 10,034 flops), intact | scan-tile and scan-top in r15 |
+| data slew | at most 320 ps (Liberty) | met at every corner, worst 310.8 ps at SS (ingress/_2407_/A); r13 had one net at 346.0 ps | sign-off r15 |
+| DRC | no class of error beyond a stock block's | met at both levels | sign-off r15 |
+| four-state simulation | no control output unknown after reset | none unknown (RTL) | xprop in r15 |
+| port register skew | at most 50 ps | top 40.1 ps at SS, 33.8 ps at TT, 34.2 ps at FF; tile 13.7 ps | sign-off r15 |
+| clock pin slew | at most 60 ps at TT | top 40.5 ps, tile 26.3 ps | sign-off r15 |
+| clock skew, flat | at most 100 ps (project bar, with the centre's 85 ps lead and the SRAMs' 40 ps lag taken off) | 77.0 ps at SS; flat setup and hold met in both modes at SS and FF | flat-timing in r15 |
+| power | reported | 171.6 mW at TT in the workload (SRAMs estimated) | sign-off r15 |
 
 The run records are in [runs/](runs/index.rst), and the project's own checks
 in doc/checks.rst.
@@ -62,29 +62,33 @@ flow of both levels from synthesis through scan, the designed clock tree of
 the top, routing, the ECO stage and GDS, the hand-off views, and the
 project's own checks (doc/checks.rst).
 
-The tile signs off in run r09, and `signoff run --release` passes on it in
-this revision. The top signs off in run r14. Run r13 rebuilt it from its
+Run r15 is one `make signoff` from a clean checkout of commit f6c8bbb with
+an empty `build/` (runs/r15_clean_rebuild.rst). It rebuilt both levels from
+the RTL, and every stage ran at the thread count of the recorded runs. The
+tile came out exactly as in run r09, and the top's cells, places and wires
+exactly as in run r14, with only two hold buffers' names swapped. The tile's
+sign-off ended in `SIGNOFF PASS fec_tile`. The top's sign-off was killed for
+memory beside the checks and a second sign-off run started by hand, and was
+run again alone in the same checkout (`make signoff-top`), which rebuilt
+nothing. It ended in `SIGNOFF PASS baddeck_fec`. The project's checks
+(`make checks`, `make checks-bad`) passed inside the make: flat timing of
+the hierarchy in both modes at SS and FF, with a clk skew of 77.0 ps against
+the 100 ps bar, the scan shift of every chain, the workload figures on the
+RTL and on the final netlists, the four-state simulation and the exchange
+latency. `signoff/pending` is empty.
+
+How the top got there is in the runs r10 to r14. Run r13 rebuilt it from its
 clock tree stage with every scan chain beginning at its flop nearest the
 pin, a tree of its own for pclk, the stream port registers aimed at the
 design's mean arrival and wider hold margins on scan paths between clock
 groups. Run r14 took r13's routed database through the ECO stage again with
 two threshold-voltage steps added, one for a net over the slew limit and one
 for the clock of a scan chain's head (runs/r13_r14_top_scan_heads_and_eco.rst).
-Its whole sign-off run ends in `SIGNOFF PASS baddeck_fec` and wrote the
-top's row of runs/signoff.csv, and the project's checks (`make checks`) pass
-on it: flat timing of the hierarchy in both modes at SS and FF, with a clk
-skew of 77.0 ps against the 100 ps bar, the scan shift of all nine chains,
-the workload figures on the final netlist, the four-state simulation and the
-exchange latency. `signoff/pending` is empty.
+Its whole sign-off run wrote the top's row of runs/signoff.csv.
 
 Not yet done, and listed here because nothing in `signoff/pending` holds them:
 
-- one `make signoff` from a clean checkout. The tile's database is that of
-  run r09, whose stage hashes are unchanged, and the top's was rebuilt from a
-  placement database of an earlier session. A clean run rebuilds both from
-  the RTL and takes some hours.
-- the top's release run, `signoff run --release`, which is made after the
-  clean run.
+- the top's release run on the layout of run r15 (see *Release*).
 - two faults of the decoding rule found in the second review round (design
   review R14 and R15). The RTL implements the rule as the specification
   states it, and a fix needs the rule changed in the model, the tile's RTL
@@ -107,10 +111,11 @@ a failing test.
 
 Release 1.0 is not made. It is made from one `make signoff` run on a clean
 checkout that ends in `SIGNOFF PASS` at both levels with `make checks`
-passing, followed by `signoff run --release` at both levels. This revision
-(the flow at b3c01f1) is its candidate: the tile passes `--release` here, and
-the top passes its whole run r14. Open at this revision are the clean run,
-the top's release run and the two review faults R14 and R15 listed above.
+passing, followed by `signoff run --release` at both levels. Run r15 (commit
+f6c8bbb) is its candidate. `signoff run --release` passes on r15's tile, and
+on the top's database of run r14, whose cells, places and wires r15
+repeated. The top's release run on r15's own database is not made, and the
+two review faults R14 and R15 listed above are open.
 
 ## Use
 
