@@ -10,8 +10,8 @@ It is built for ASAP7 at 1.0 GHz.
 
 ![plan view of the top level](runs/top_plan.png)
 
-The top's final layout (run r14, which r15 repeated), cells coloured by the module that they
-belong to: the 4 x 4 tiles, the three SRAMs in the north band with the stream
+The top's final layout (run r14, which r15 repeated), cells coloured by the
+module that they belong to: the 4 x 4 tiles, the three SRAMs in the north band with the stream
 logic around them, and the exchange on the central cross of channels. The
 routed signal metal of the top is in [runs/top_routed.png](runs/top_routed.png)
 and that of the tile in [runs/tile_routed.png](runs/tile_routed.png).
