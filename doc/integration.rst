@@ -270,8 +270,8 @@ Open items
 
 Both levels sign off in run r15, one ``make signoff`` from a clean
 checkout, and the project's own checks pass on that layout, so the views
-above come from a signed-off layout at each level. The tile passes ``signoff
-run --release`` on it. The top's release run on it is not yet made. Two
+above come from a signed-off layout at each level. Both levels pass ``signoff
+run --release`` on it, and it is release 1.0. Two
 faults of the decoding rule from the second review round (design review R14
 and R15) are open, and the RTL implements the rule as the specification
 states it.

@@ -79,9 +79,9 @@ coverage                         100% of lines, 99.7% of branches
 power                            171.6 mW
 ================================ ============================
 
-Not run: the top's ``signoff run --release`` on r15's own database. It takes
-about 70 minutes alone, because two top sign-off runs at once do not fit in
-the machine's memory.
+``signoff run --release`` on r15's own top (build/signoff/baddeck_fec.release,
+66 min at -j 12) ends in ``SIGNOFF PASS baddeck_fec`` with the same
+figures, so both levels pass their release runs on r15's layout.
 
 Checks
 ------

@@ -20,7 +20,7 @@ Both levels sign off. Run r15, one `make signoff` from a clean checkout of
 commit f6c8bbb, rebuilt both from the RTL and ended in `SIGNOFF PASS
 fec_tile` and `SIGNOFF PASS baddeck_fec` with the project's checks passing.
 It repeated the tile of run r09 and the top of run r14 (see *Status*).
-Release 1.0 is not made yet (see *Release*).
+It is release 1.0 (see *Release*).
 
 ## Targets and results
 
@@ -88,7 +88,6 @@ Its whole sign-off run wrote the top's row of runs/signoff.csv.
 
 Not yet done, and listed here because nothing in `signoff/pending` holds them:
 
-- the top's release run on the layout of run r15 (see *Release*).
 - two faults of the decoding rule found in the second review round (design
   review R14 and R15). The RTL implements the rule as the specification
   states it, and a fix needs the rule changed in the model, the tile's RTL
@@ -109,13 +108,18 @@ a failing test.
 
 ## Release
 
-Release 1.0 is not made. It is made from one `make signoff` run on a clean
-checkout that ends in `SIGNOFF PASS` at both levels with `make checks`
-passing, followed by `signoff run --release` at both levels. Run r15 (commit
-f6c8bbb) is its candidate. `signoff run --release` passes on r15's tile, and
-on the top's database of run r14, whose cells, places and wires r15
-repeated. The top's release run on r15's own database is not made, and the
-two review faults R14 and R15 listed above are open.
+Release 1.0 is the design built by run r15 from commit f6c8bbb: one `make
+signoff` on a clean checkout that ends in `SIGNOFF PASS` at both levels with
+`make checks` passing, and `signoff run --release` passing at both levels on
+that layout (build/signoff/fec_tile.release and
+build/signoff/baddeck_fec.release, 66 min). Every figure in the table
+above is from r15 or, where r15 repeated a run exactly, from that run.
+Signed off: both levels at every target of the specification, with
+`signoff/pending` empty. Open: the two faults of the decoding rule from the
+second review round (design review R14 and R15), which leave some bits
+wrong after a crossing of two commits (in the reference model, 31 bits in
+27 of 600 random frames of 40 errors, and none in the workload's frames),
+and the items listed under *Status*.
 
 ## Use
 
