@@ -11,10 +11,10 @@ from the flow on the RTL of this revision and move with it.
 Tile
 ----
 
-The tile's core is sized so that its scan netlist and its taps fill 58% of it.
-Synthesis buffers are removed first, and the estimate of the taps counts two
-end caps and one tap every 25 um in each row. The core is then shaped so that
-the top's die comes out at the target aspect:
+The tile's core was sized at the RTL freeze so that its scan netlist and its
+taps filled 58% of it. Synthesis buffers are removed first, and the estimate
+of the taps counts two end caps and one tap every 25 um in each row. The core
+is then shaped so that the top's die comes out at the target aspect:
 
 * width: 4 tiles, 3 channels of 12 um, 6 um on each side of the array and the
   top's 0.54 um core inset,
@@ -28,12 +28,23 @@ mod 0.048 um), so that the M5 pins of mirrored copies fall on the top's
 tracks, and the height to whole rows. The core is inset by 1.08 um from the
 tile's edge.
 
+The outline is frozen in the die line of the tile's pin file, and the
+floorplan takes it from there. It also prints the outline that the current
+netlist would be given at 58%, so that a change of cell area shows at once.
+The stand-back rule (see the specification) added 125 flops and 4% of cell
+area to the tile after the freeze. At 58% that netlist would need a tile of
+128.952 x 75.330 um (9,714 um2), above the die limit of 9,350 um2, and a die
+of about 565 x 470 um, above the top's limit of 258,000 um2. The frozen
+outline therefore holds it at 60.0%, and the floorplan check's placed figure
+is 61.6%, outside its tolerance of 2 points. That miss is listed in
+``signoff/pending``.
+
 ===================== ====================================
 tile figure           measured
 ===================== ====================================
-cells                 38,682 after synthesis, 4,823 flops
+cells                 40,376 after synthesis, 4,952 flops
 outline               126.792 x 73.710 um
-utilization           57.8% at the floorplan, 59.4% placed, 61.9% routed
+utilization           60.0% at the floorplan, 61.6% placed, 66.2% routed
 ===================== ====================================
 
 Pins are on M4 and M5, evenly spread along each edge in the order below,
@@ -382,3 +393,7 @@ full pass of both levels called for. Its outlines, derived as above from the
 tile's synthesized cell area, are a tile of 126.792 x 73.710 um and a die of
 556.308 x 463.590 um. A later change to the RTL needs a reason from a report,
 a review or a failing test, and is recorded with it.
+
+The tile's RTL changed once since, for the faults R14 and R15 of the design
+review (the stand-back rule). The outlines stayed as frozen, and the tile's
+utilization rose as described under Tile.
