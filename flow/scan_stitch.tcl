@@ -225,11 +225,24 @@ if {$design eq $tile} {
       dict set tiles [tile_number $inst] $inst
     }
   }
+  # The path from a tile's last chain to the scan_out port is timed in the
+  # functional mode at half a period, so each tile's chains go in order of
+  # their clock-to-output in the tile's model, the fastest last.
+  sta::find_timing
+  set first_tile [dict get $tiles 0]
+  set delays {}
+  for {set segment 0} {$segment < $tile_chains} {incr segment} {
+    set pin [get_pins "[$first_tile getName]/scan_out\[$segment\]"]
+    lappend delays [list $segment [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]]
+  }
+  set segments [lmap item [lsort -real -decreasing -index 1 $delays] {lindex $item 0}]
+  puts "scan: tile chains in the order $segments"
+
   set chain 0
   foreach group [groups [units_of [dict get $domains clk]] 8] {
     set elements [serpentine $group]
     foreach number [list [expr {2 * $chain}] [expr {2 * $chain + 1}]] {
-      for {set segment 0} {$segment < $tile_chains} {incr segment} {
+      foreach segment $segments {
         lappend elements [list [dict get $tiles $number] $segment]
       }
     }
