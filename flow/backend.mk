@@ -27,9 +27,10 @@ $(1)/5_1_cts.odb: $(1)/5_1_cts.hash
 	$$(call run_stage,5_1_cts,$$(OPENROAD) flow/cts.tcl)
 
 $(1)/5_2_grt.hash: $(1)/5_1_cts.odb $(2) FORCE
-	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/global_route.tcl $$(SDC))
+	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/global_route.tcl $(if $(4),flow/grt_slew.tcl) $$(SDC))
 $(1)/5_2_grt.odb: $(1)/5_2_grt.hash
 	$$(call run_stage,5_2_grt,$$(OPENROAD) flow/global_route.tcl)
+	$(if $(4),$$(call run_stage,5_2_grt_slew,$$(OPENROAD) flow/grt_slew.tcl))
 
 $(1)/5_3_route.hash: $(1)/5_2_grt.odb $(2) FORCE
 	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(BACKEND_COMMON) flow/route.tcl $$(SDC))

@@ -1,0 +1,21 @@
+source flow/backend.tcl
+
+load_stage 5_2_grt
+if {![grt::have_routes]} {
+  error "grt: 5_2_grt.odb holds no global routes"
+}
+
+# At the top, setup repair and the incremental routes of the global route
+# stage left two nets of the north band at 405 ps, over the slew limit, so
+# slew is repaired once more on the final global routes.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_2_congestion_slew.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_corners 5_2_grt_slew
+report_check_types -max_slew -violators
+write_db $out/5_2_grt.odb
