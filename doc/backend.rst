@@ -11,7 +11,8 @@ abstract LEF, the Liberty views and the GDS of the routed tile.
 stage      script                  result
 ========== ======================= ================================================
 5_1_cts    flow/cts.tcl            clock trees, setup and hold repair
-5_2_grt    flow/global_route.tcl   global routes, repair on the routed wires
+5_2_grt    flow/global_route.tcl,  global routes, repair on the routed wires, and at
+           flow/grt_slew.tcl       the top a last slew repair on the final routes
 5_3_route  flow/route.tcl          detailed routes
 5_4_eco    flow/extract.tcl,       extraction, then setup repair by threshold voltage
            flow/eco.tcl            on the extracted wires
@@ -97,7 +98,10 @@ Routing
 Signals route on M2 to M5 in the tile and M2 to M7 at the top, clocks from M4
 up. The global router derates every layer by 25%, and it stops with an error
 when any overflow is left, so detailed routing starts only from a routing
-with no overflow. Detailed routing runs at most 64 iterations and writes its
+with no overflow. At the top, setup repair and the incremental routes of
+the stage can leave a long net of the north band over its slew limit (two
+nets at 405 ps in run r16), so ``flow/grt_slew.tcl`` repairs slew once more
+on the final routes. Detailed routing runs at most 64 iterations and writes its
 markers to ``reports/5_3_route_drc.rpt`` and their count to
 ``reports/5_3_route_drc.txt``.
 

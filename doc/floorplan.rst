@@ -31,7 +31,7 @@ tile's edge.
 The outline is frozen in the die line of the tile's pin file, and the
 floorplan takes it from there. It also prints the outline that the current
 netlist would be given at 58%, so that a change of cell area shows at once.
-The stand-back rule (see the specification) added 125 flops and 4% of cell
+The stand-back rule (see the specification) added 129 flops and 4% of cell
 area to the tile after the freeze. At 58% that netlist would need a tile of
 128.952 x 75.330 um (9,714 um2), above the die limit of 9,350 um2, and a die
 of about 565 x 470 um, above the top's limit of 258,000 um2. The frozen
@@ -369,6 +369,12 @@ after global placement:
 * top: chains 0 to 7 each over an eighth of the clk flops by x, then through
   the four chains of tile 2j and of tile 2j + 1, to scan_out[j]; chain 8 over
   the pclk flops.
+
+The path from a tile's last chain to a scan_out port is timed in the
+functional mode at half a period, like every output. The tile's chains
+therefore go in order of their clock-to-output in the tile's model, the
+fastest last (in run r17 the order 3, 2, 0, 1, since the tile of r16 had
+chain 3 at 470 ps and chain 1 at 394 ps at SS).
 
 A flop on a scan_in port is a port register, which must lie within 50 ps of
 the others, and the exchange centre is clocked 85 ps later. The scan inputs
