@@ -405,9 +405,10 @@ contradiction between two sections, and R23 to R26 are gaps in the text. Two
 sentences of Consistency were also loose: a crossing can happen at any delay
 that queueing gives, not only within an exchange latency, and only the flip of
 the crossed round cancels in the two syndromes. Both are now exact. The fix of
-R21 is in the design specification and the reference model but not yet in the
-tile's RTL, so the tile differs from the model on frame 5 of the bench run
-``conflicts`` until it is changed.
+R21 is in the design specification, the reference model and the tile's RTL,
+which passes every bench run and the tile case ``tile_standback`` (fifteen
+frames that meet the rule's events in chosen cycles). Both levels were laid
+out with it in runs r16 and r17.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +481,8 @@ tile's RTL, so the tile differs from the model on frame 5 of the bench run
        held in every frame.
      - Bench run ``conflicts``, frame 5 (seed 10005, E = 40), which ends
        with one wrong bit under both former rules; the model's tests of a
-       commit with held rounds and of seeds 10005 and 10022.
+       commit with held rounds and of seeds 10005 and 10022; the tile case
+       ``tile_standback``; runs r16 and r17.
    * - R22
      - Stand-back wrote the stale bit on a discard, while Clock gating enabled
        a decode bank component's gate only on a load, a commit or a message,
