@@ -26,6 +26,9 @@ r13 top, heads at their pins  baddeck_fec sign-off     +9.7     0.0       +0.7  
 r14 r13 with slew, skew ECO   baddeck_fec sign-off     +9.7     0.0       +0.7      0          6 / 0        6,998+101   564, 679   5,462 um2, 63.6% [1]_
 r15 clean rebuild, tile       fec_tile    sign-off     +12.5    0.0       +9.9      0          0 / 0        3,647+52    281        5,652 um2, 63.7%
 r15 clean rebuild, top        baddeck_fec sign-off     +9.7     0.0       +0.7      0          6 / 0        6,998+101   564, 679   5,462 um2, 63.6% [1]_
+r16 stand-back rule, tile     fec_tile    sign-off     +2.6     0.0       +10.2     0          0 / 0        2,405+166   271        5,873 um2, 66.2%
+r16 stand-back rule, top      baddeck_fec global route -115.8   -819.7    +5.8      0          not run      not kept    n/a        stopped in routing [1]_
+r17 top, chain order, slew    baddeck_fec sign-off     +9.1     0.0       +2.6      0          7 / 0        6,939+2     545, 655   5,445 um2, 63.6% [1]_
 === ========================= =========== ============ ======== ========= ========= ========== ============ =========== ========== ====================
 
 Hold is the worst hold slack at FF. DRC gives the router's markers, then the
@@ -42,7 +45,8 @@ r12's setup miss is a scan input, and the exchange request meets setup by
 5.5 ps in r12 and 9.7 ps in r13 and r14. r14 is r13's routed database
 through the ECO stage again, and signs off the top. r15 is one ``make
 signoff`` from a clean checkout, which repeated r09's tile and r14's top
-(runs/r15_clean_rebuild.rst). "not kept" marks a figure whose log was
+(runs/r15_clean_rebuild.rst). r16 and r17 carry the stand-back rule
+(runs/r16_r17_standback_rule.rst). "not kept" marks a figure whose log was
 overwritten by a later run.
 
 .. [1] Top utilization counts the sixteen tiles and three SRAMs as macros.
