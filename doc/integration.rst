@@ -7,7 +7,11 @@ baddeck-fec is delivered as one hard macro, ``baddeck_fec``, of 556.308 x
 kit and only a typical Liberty view. The figures below come from run r14 of
 the top, built on run r09 of the tile, unless a table names another run. Run
 r15, one ``make signoff`` from a clean checkout, rebuilt both levels with
-the same cells, places and wires.
+the same cells, places and wires, and is release 1.0. Runs r16 and r17
+rebuilt both levels with the stand-back rule, which changes no port, pin
+file, clock, supply or outline. Their figures for these notes (insertion,
+port arcs, power split, scan chain lengths) have not been taken, and the
+views that ``make handoff`` builds now come from their layouts.
 
 Views
 -----
@@ -269,9 +273,15 @@ Open items
 ----------
 
 Both levels sign off in run r15, one ``make signoff`` from a clean
-checkout, and the project's own checks pass on that layout, so the views
-above come from a signed-off layout at each level. Both levels pass ``signoff
-run --release`` on it, and it is release 1.0. Two
+checkout, and the project's own checks pass on that layout. Both levels pass
+``signoff run --release`` on it, and it is release 1.0. It leaves open two
 faults of the decoding rule from the second review round (design review R14
-and R15) are open, and the RTL implements the rule as the specification
-states it.
+and R15).
+
+The current revision closes them with the stand-back rule and is not signed
+off. Its open items, each listed in ``signoff/pending``, are the tile's
+utilization (61.6% placed against 58%, in the frozen outline), one pin of
+the top 1.5 ps over the slew limit, and in flat timing a clock skew of
+103.7 ps against the project's bar of 100 ps and a hold miss of 1.6 ps at
+FF on three stream input registers (run r17). The chip should integrate
+release 1.0 until they are closed.

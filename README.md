@@ -10,101 +10,109 @@ It is built for ASAP7 at 1.0 GHz.
 
 ![plan view of the top level](runs/top_plan.png)
 
-The top's final layout (run r14, which r15 repeated), cells coloured by the
-module that they belong to: the 4 x 4 tiles, the three SRAMs in the north band with the stream
-logic around them, and the exchange on the central cross of channels. The
-routed signal metal of the top is in [runs/top_routed.png](runs/top_routed.png)
-and that of the tile in [runs/tile_routed.png](runs/tile_routed.png).
+The top's final layout (run r17), cells coloured by the module that they
+belong to: the 4 x 4 tiles, the three SRAMs in the north band with the
+stream logic around them, and the exchange on the central cross of
+channels. The routed signal metal of the top is in
+[runs/top_routed.png](runs/top_routed.png) and that of the tile in
+[runs/tile_routed.png](runs/tile_routed.png).
 
-Both levels sign off. Run r15, one `make signoff` from a clean checkout of
-commit f6c8bbb, rebuilt both from the RTL and ended in `SIGNOFF PASS
-fec_tile` and `SIGNOFF PASS baddeck_fec` with the project's checks passing.
-It repeated the tile of run r09 and the top of run r14 (see *Status*).
-It is release 1.0 (see *Release*).
+This revision is not signed off. It adds the stand-back rule, which closes
+the faults R14 and R15 of the design review, and runs r16 and r17 rebuilt
+both levels with it. The tile ends in `SIGNOFF PASS fec_tile` and passes its
+release run. The top's sign-off (r17) passes every check but one pin of the
+data slew limit (`SIGNOFF FAIL baddeck_fec: 28 passed; failed: electrical`),
+and flat timing of the hierarchy misses its skew bar and three hold paths.
+Four items are open and listed in `signoff/pending`, each with its figure
+and cause (see *Status*). Release 1.0 (commit f6c8bbb, run r15), the design
+before the stand-back rule, is signed off at both levels (see *Release*).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| information throughput | at least 106.25 Gb/s | 111.53 Gb/s (K = 28,441 bits each 255 cycles), RTL and final netlist | workload-figures on the RTL and on the final netlists of r15; bench in sign-off r15 |
+| information throughput | at least 106.25 Gb/s | 111.53 Gb/s (K = 28,441 bits each 255 cycles), RTL and final netlist | workload-figures on the RTL (e264566) and on the final netlists of r16 and r17 (abe1c49); bench in sign-off r17 |
 | latency, last word in to first word out | at most 280 cycles, the same for every frame | 261 cycles, spread 0 | as above |
 | exchange latency without contention | at most 3 cycles | 3 cycles over the workload's 470 uncontended messages; 4 to 5 cycles for the 40 contended | workload-figures as above |
-| core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C; hold at FF | setup +12.5 ps at SS, hold +9.9 ps at FF | sign-off r15 (as r09), f6c8bbb; its release run |
-| core clock, top | 1.0 GHz at SS; hold at FF | setup +9.7 ps at SS (the exchange request), hold +0.7 ps at FF, +11.9 ps at TT and +21.1 ps at SS, in both modes | sign-off r15 (as r14), f6c8bbb |
-| tile size | about 24,000 cells | 38,682 cells at CHIEN_P = 24 | r15 synthesis (as r09), RTL of 6f341a2 |
-| top own size | about 16,000 cells | 28,027 cells | r15 synthesis, RTL of 6f341a2 |
-| tile utilization | 58% | 57.8% floorplan, 59.4% placed | r09, r15 |
-| die | 1.2:1, long edge north | 556.3 x 463.6 um, 1.200 | r15 |
-| channels between tiles | at most 12 um | 11.88 um (columns), 10.53 um (rows) | r15 |
-| SLVT share | at most 25% of cells | 2.2% tile, 0.9% top (final) | tile-final-check and top-final-check in r15 |
-| static IR drop | 3% in all, 0.5% tile and 2.5% top | 0.14% tile, 1.42% (VDD 1.42%, VSS 1.40%) top | sign-off r15 |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 19 (28 and 16 in the release run, where the extra bench case does not count), top 29 and 17 | sign-off r15 and the tile's release run |
-| coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off r15 |
-| scan chains | every chain shifts | tile 4 chains, top 9 chains (up to 10,034 flops), intact | scan-tile and scan-top in r15 |
-| data slew | at most 320 ps (Liberty) | met at every corner, worst 310.8 ps at SS (ingress/_2407_/A); r13 had one net at 346.0 ps | sign-off r15 |
-| DRC | no class of error beyond a stock block's | met at both levels | sign-off r15 |
-| four-state simulation | no control output unknown after reset | none unknown (RTL) | xprop in r15 |
-| port register skew | at most 50 ps | top 40.1 ps at SS, 33.8 ps at TT, 34.2 ps at FF; tile 13.7 ps | sign-off r15 |
-| clock pin slew | at most 60 ps at TT | top 40.5 ps, tile 26.3 ps | sign-off r15 |
-| clock skew, flat | at most 100 ps (project bar, with the centre's 85 ps lead and the SRAMs' 40 ps lag taken off) | 77.0 ps at SS; flat setup and hold met in both modes at SS and FF | flat-timing in r15 |
-| power | reported | 171.6 mW at TT in the workload (SRAMs estimated) | sign-off r15 |
+| core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C; hold at FF | setup +2.6 ps at SS, hold +10.2 ps at FF | sign-off r16 and its release run |
+| core clock, top | 1.0 GHz at SS; hold at FF | setup +9.1 ps at SS (the exchange request), hold +2.6 ps at FF, +11.8 ps at TT and +15.8 ps at SS, in both modes | sign-off r17 |
+| tile size | about 24,000 cells | 40,376 cells at CHIEN_P = 24 | r16 synthesis, RTL of a3cbf44 |
+| top own size | about 16,000 cells | 28,027 cells | r17 synthesis |
+| tile utilization | 58% | **missed:** 60.0% floorplan, 61.6% placed, in the outline frozen before the stand-back rule | r16 |
+| die | 1.2:1, long edge north | 556.3 x 463.6 um, 1.200 | r17 |
+| channels between tiles | at most 12 um | 11.88 um (columns), 10.53 um (rows) | r17 |
+| SLVT share | at most 25% of cells | 2.1% tile, 2.9% top (final) | tile-final-check and top-final-check on r16 and r17 |
+| static IR drop | 3% in all, 0.5% tile and 2.5% top | 0.16% tile, 1.50% (VSS 1.50%, VDD 1.31%) top | sign-off r16, r17 |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 19 (28 and 17 in the release run, where the extra bench cases do not count), top 29 and 16 | sign-off r16, its release run, r17 |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off r16, r17 |
+| scan chains | every chain shifts | tile 4 chains, top 9 chains (up to 10,291 flops), intact | scan-tile and scan-top on r16 and r17 |
+| data slew | at most 320 ps (Liberty) | **missed at one pin:** 321.5 ps at SS (ingress/_2189_/A), every other pin within the limit | sign-off r17 |
+| DRC | no class of error beyond a stock block's | met at both levels | sign-off r16, r17 |
+| four-state simulation | no control output unknown after reset | none unknown (RTL) | xprop, e264566 |
+| port register skew | at most 50 ps | top 45.2 ps at SS, 34.9 ps at TT, 37.0 ps at FF; tile 31.9 ps | sign-off r16, r17 |
+| clock pin slew | at most 60 ps at TT | top 36.1 ps, tile 17.5 ps | sign-off r16, r17 |
+| clock skew, flat | at most 100 ps (project bar, with the centre's 85 ps lead and the SRAMs' 40 ps lag taken off) | **missed:** 103.7 ps at SS; flat setup and hold met at SS and FF and in both modes, but for **hold -1.6 ps at FF** (func) on three stream input registers | flat-timing on r16 and r17 |
+| power | reported | 172.1 mW at TT in the workload (SRAMs estimated) | sign-off r17 |
 
 The run records are in [runs/](runs/index.rst), and the project's own checks
 in doc/checks.rst.
 
 ## Status
 
-Closed: the specification with its review table (a second review round of
-the crossing and commit deadline rules, R14 to R19, with two faults of the
-decoding rule still open), the reference model, the RTL of both levels
-(frozen), the testbenches, the constraints of both modes, the pin files, the
-flow of both levels from synthesis through scan, the designed clock tree of
-the top, routing, the ECO stage and GDS, the hand-off views, and the
-project's own checks (doc/checks.rst).
+Closed: the specification with its review table (three review rounds, the
+last of the stand-back rule, R20 to R26), the reference model, the RTL of
+both levels, the testbenches, the constraints of both modes, the pin files,
+the flow of both levels from synthesis through scan, the designed clock
+tree of the top, routing, the ECO stage and GDS, the hand-off views, and
+the project's own checks (doc/checks.rst).
 
-Run r15 is one `make signoff` from a clean checkout of commit f6c8bbb with
-an empty `build/` (runs/r15_clean_rebuild.rst). It rebuilt both levels from
-the RTL, and every stage ran at the thread count of the recorded runs. The
-tile came out exactly as in run r09, and the top's cells, places and wires
-exactly as in run r14, with only two hold buffers' names swapped. The tile's
-sign-off ended in `SIGNOFF PASS fec_tile`. The top's sign-off was killed for
-memory beside the checks and a second sign-off run started by hand, and was
-run again alone in the same checkout (`make signoff-top`), which rebuilt
-nothing. It ended in `SIGNOFF PASS baddeck_fec`. The project's checks
-(`make checks`, `make checks-bad`) passed inside the make: flat timing of
-the hierarchy in both modes at SS and FF, with a clk skew of 77.0 ps against
-the 100 ps bar, the scan shift of every chain, the workload figures on the
-RTL and on the final netlists, the four-state simulation and the exchange
-latency. `signoff/pending` is empty.
+The stand-back rule (design specification, section Stand-back) adds a
+stand-back bit to each flip-list entry and a retry bit to each component,
+and holds the rounds that a component stands back on at its commit. In the
+reference model it leaves 6 wrong bits in 4 of 600 random frames of 40
+errors, against 31 bits in 27 under the rule of release 1.0. It added 1,694
+cells and 129 flops to the tile (4% of its cell area). Run r16 laid the tile
+out in the outline frozen at the RTL freeze and signed it off. The top's
+first pass (r16) missed setup by 115.8 ps at global route, on the path from
+a tile's last scan chain to a scan_out port, and was stopped. Run r17 ends
+each top chain on the tile's chain with the fastest clock-to-output and
+repairs slew once more at global route (runs/r16_r17_standback_rule.rst).
 
-How the top got there is in the runs r10 to r14. Run r13 rebuilt it from its
-clock tree stage with every scan chain beginning at its flop nearest the
-pin, a tree of its own for pclk, the stream port registers aimed at the
-design's mean arrival and wider hold margins on scan paths between clock
-groups. Run r14 took r13's routed database through the ECO stage again with
-two threshold-voltage steps added, one for a net over the slew limit and one
-for the clock of a scan chain's head (runs/r13_r14_top_scan_heads_and_eco.rst).
-Its whole sign-off run wrote the top's row of runs/signoff.csv.
+Open, and listed in `signoff/pending`:
 
-Not yet done, and listed here because nothing in `signoff/pending` holds them:
+- the tile's utilization, 61.6% placed (60.0% at the floorplan) against
+  58% +- 2 points. At 58% the new netlist needs a tile of 9,714 um2 and a
+  die of about 265,700 um2, over the die limits of 9,350 um2 and
+  258,000 um2, so the outline stays frozen and the utilization rises.
+- one pin of the top over the data slew limit, ingress/_2189_/A at 321.5 ps
+  at SS against 320 ps. Its driver (a BUFx3 on a long net of the north
+  band) already has its SLVT twin from the ECO stage, so the fix needs a
+  larger driver or a repeater, and with them a new route.
+- a hold miss of 1.6 ps at FF in flat timing on three stream input
+  registers (ingress/in_data[2], in_flag[4] and in_flag[0]), which the
+  top's own sign-off meets.
+- the flat clock skew, 103.7 ps at SS against the project's bar of 100 ps.
+  The tile's own skew rose from 28.9 ps to 49.1 ps in r16, and the latest
+  clk sinks are the flip-list and commit registers of tile 8 (627.7 ps),
+  against the earliest of the exchange centre's input registers (524.0 ps
+  with its 85 ps lead taken off).
 
-- two faults of the decoding rule found in the second review round (design
-  review R14 and R15). The RTL implements the rule as the specification
-  states it, and a fix needs the rule changed in the model, the tile's RTL
-  and a new layout of the tile.
+Also not yet done:
+
 - the ECO stage's hold buffers (`ECO_HOLD=1`) have not been seen to finish
-  at the top, and r14 needs none (back-end document, section ECO).
-- at a release run the tile's extra testbench case does not count, and
-  three control mutants of commit_control that only that case reaches
-  survive there (16 of 20 caught, against a bar of 14).
-- both levels exceed their cell estimates (tile by 61%, top by 75%); the
+  at the top, and r17 needs none (back-end document, section ECO).
+- at a release run the tile's extra testbench cases do not count, and
+  control mutants of commit_control that only those cases reach survive
+  there (17 of 20 caught, against a bar of 14).
+- both levels exceed their cell estimates (tile by 68%, top by 75%); the
   reasons are in the specification's section on the choice of CHIEN_P and
   in run r01.
+- the integration notes give the figures of release 1.0 (runs r09 and
+  r14), and r16 and r17 have not been characterized for them.
 
-The RTL is frozen at commit 6f341a2 with a tile of 126.792 x 73.710 um and a
-die of 556.308 x 463.590 um (derived in the floorplan document, section *RTL
-freeze*). A later change to the RTL needs a reason from a report, a review or
-a failing test.
+The outlines are frozen at a tile of 126.792 x 73.710 um and a die of
+556.308 x 463.590 um (floorplan document, section *RTL freeze*). A later
+change to the RTL needs a reason from a report, a review or a failing test.
 
 ## Release
 
@@ -112,14 +120,13 @@ Release 1.0 is the design built by run r15 from commit f6c8bbb: one `make
 signoff` on a clean checkout that ends in `SIGNOFF PASS` at both levels with
 `make checks` passing, and `signoff run --release` passing at both levels on
 that layout (build/signoff/fec_tile.release and
-build/signoff/baddeck_fec.release, 66 min). Every figure in the table
-above is from r15 or, where r15 repeated a run exactly, from that run.
-Signed off: both levels at every target of the specification, with
-`signoff/pending` empty. Open: the two faults of the decoding rule from the
-second review round (design review R14 and R15), which leave some bits
-wrong after a crossing of two commits (in the reference model, 31 bits in
-27 of 600 random frames of 40 errors, and none in the workload's frames),
-and the items listed under *Status*.
+build/signoff/baddeck_fec.release, 66 min). Its figures are in
+runs/r15_clean_rebuild.rst. Signed off: both levels at every target of the
+specification, with `signoff/pending` empty. Open in it: the two faults of
+the decoding rule from the second review round (design review R14 and R15),
+which leave some bits wrong after a crossing of two commits (in the
+reference model, 31 bits in 27 of 600 random frames of 40 errors, and none
+in the workload's frames). This revision closes them and is not a release.
 
 ## Use
 
