@@ -44,6 +44,14 @@ after global placement of the tile, and ``flow-check-bad`` shows them refusing
 a tile with a pin on the wrong edge and a plain flop, and a tile whose LVT
 cells were all swapped for SLVT.
 
+The floorplan check reports the tile's utilization as open, and does not
+fail on it, while ``signoff/pending`` lists it under the key
+``fec_tile.floorplan.utilization``. It fails when that key is listed and
+the utilization is within its tolerance, so that the row is removed once
+the miss is gone. Both ways were seen: the tile of run r16 (61.6%) passes
+with the row listed and fails without it, and the tile of run r15 (59.3%)
+fails with the row listed.
+
 Scan shift simulation
 ---------------------
 
