@@ -215,3 +215,62 @@ Both levels meet setup and hold in the flow's final timing. At the top the
 worst setup path is the exchange request, which the ECO stage's SLVT swaps
 (23 cells in r13) bring from -9.7 to +9.7 ps, and the worst hold path at FF
 is the exchange clear from the frame control into the centre.
+
+Repeatability
+-------------
+
+Apart from the top's clock tree stage, every stage has repeated its result
+from the same inputs. Run r15 repeated run r09's tile in every file, and in
+r15's final top every cell has run r14's master, place and orientation and
+every wire is r14's.
+
+The top's global route stage was rerun five times from r15's clock tree
+database with r15's scripts (commit f6c8bbb), at 12 threads, at 8 threads,
+at 12 threads on 8 of the machine's 15 cores, at 12 threads with
+``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA``, and at 12 threads under
+``env -i`` with only the tool paths, an empty HOME, another TMPDIR,
+``LC_ALL=C`` and another time zone. The mask makes the maths library use
+its SSE2 code, as on a CPU without FMA. There ``exp``, ``pow`` and ``sin``
+differ from the FMA code in the last bit for about 0.07% of arguments, and
+the ``exp`` of an OpenROAD session was seen to change with the mask. Every
+rerun wrote r15's DEF, route guides and reports byte for byte. The thread
+count, the CPU's code path in the maths library, the number of cores and
+the environment therefore leave that stage unchanged.
+
+The top's clock tree stage does not repeat. Its last command,
+``optimize_mirroring``, mirrors a slightly different set of cells in each
+session, while the stage's timing, path, clock and area reports stay the
+same byte for byte. The tree stage was rerun three times from r15's placed
+database at 12 threads:
+
+=============== ============== =============== ===============================
+tree stage      cells mirrored differ from r15 global route stage on it
+=============== ============== =============== ===============================
+r14             not kept       5 orientations  r15's routes
+r15             19,111         n/a             808,657 um, -49.7 ps, 101
+rerun 1         19,112         9 orientations  812,000 um, -64.2 ps, 32
+rerun 2         19,113         6 orientations  not run
+rerun 3         19,115         4 orientations  not run
+=============== ============== =============== ===============================
+
+The last column gives the global wire length, the setup slack at SS after
+the stage's repair and the hold buffers that the stage added. Reruns 2 and
+3 wrote every cell's master, place and orientation after each command of
+the stage, and the two agreed until ``optimize_mirroring``. In a session of
+its own, on rerun 2's cells as that command found them, the same command
+mirrored 19,112 cells in each of three sessions, so its result depends on
+what the stage's earlier commands leave in the session as well as on the
+cells. The five cells that r14 and r15 mirrored differently left every
+route the same. The nine of rerun 1, six of them buffers of the clock delay
+lines, gave another global routing and other repairs, with 59,794 cells
+against 59,862 after the stage. A rebuild of the top therefore repeats only
+when that command happens to mirror the same cells, or cells whose pins do
+not move the global routes.
+
+A clean ``make signoff`` of release 1.0 on a second machine of the same
+type repeated r15's tile, the top's cell area, hold buffer counts and tree
+stage slack, but not the top's wires (741,726 um against 741,324 um, and
+setup at the global route stage -72.5 ps against -49.7 ps). Its tree
+database was not compared with r15's, so whether its mirroring differed is
+not known, and no rerun gave r15's cells after a different global
+routing.
