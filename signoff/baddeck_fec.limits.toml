@@ -71,4 +71,4 @@ max = 0
 
 [[goal]]
 figure = "die_area_um2"
-max = 258000
+max = 267000

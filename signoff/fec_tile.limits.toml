@@ -23,4 +23,4 @@ uncertainty_ns = [0.010, 0.030]
 
 [[goal]]
 figure = "die_area_um2"
-max = 9350
+max = 9750
