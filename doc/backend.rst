@@ -64,8 +64,9 @@ Corners and repair
 
 Every stage from the clock tree on loads the kit's SS and FF Liberty files in
 one session, with the tile's slow and fast views and the SRAM's only view at
-the top. The kit ships two FF files of the RVT simple cells. Sign-off reads
-the older one, so the flow leaves the newer out. The derates of 5% (10% on the
+the top. The kit has the FF file of the RVT simple cells under two names,
+the older one a link to the newer, and the flow reads it once, under the
+older name. The derates of 5% (10% on the
 SRAMs) come from the SDC. Setup is repaired at SS and hold at FF with a
 margin of 8 ps, which covers the difference between a block alone and flat.
 
@@ -274,3 +275,9 @@ setup at the global route stage -72.5 ps against -49.7 ps). Its tree
 database was not compared with r15's, so whether its mirroring differed is
 not known, and no rerun gave r15's cells after a different global
 routing.
+
+The mirroring has since been moved out of the tree stage to the start of
+the global route stage, where it runs first in a new session on the tree
+database as written. There it mirrored the same cells in each of three
+sessions above. The placement stage also ends with ``optimize_mirroring``,
+and its output repeated in r15 at both levels, but no rerun tested it.

@@ -71,7 +71,7 @@ $(1)/6_final_%.timing: $(1)/6_final.odb constraints/$(notdir $(1)).sdc flow/fina
 	$$(call run_stage,6_report_$$*,env SIGNOFF_MODE=$$* $$(OPENROAD) flow/final_report.tcl)
 endef
 
-$(eval $(call backend_stages,$(TILE_OUT),,))
+$(eval $(call backend_stages,$(TILE_OUT),flow/clock_tile.tcl,))
 $(eval $(call backend_stages,$(TOP_OUT),$(TILE_FINAL_VIEWS) flow/clock_top.tcl flow/scan_heads.tcl flow/clock_report.tcl,$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_FINAL)/$(TILE).lef $(TILE_OUT)/6_final.gds,flow/eco_grid.tcl flow/eco_slew.tcl flow/eco_skew.tcl flow/eco_hold.tcl))
 
 # views of the final tile, one corner a session
@@ -130,10 +130,13 @@ top-final-views: $(TOP_FINAL_VIEWS)
 top-final-check: top-final
 	$(call final_check)
 
-# hold buffers of the top after each stage that adds them, by the pin they serve
+# hold buffers of each level after each stage that adds them, by the pin they serve
 HOLD_STAGES := 5_1_cts 5_2_grt 5_4_eco
-.PHONY: top-hold-buffers
+.PHONY: tile-hold-buffers top-hold-buffers
+tile-hold-buffers: $(HOLD_STAGES:%=$(TILE_OUT)/reports/hold_buffers_%.txt)
 top-hold-buffers: $(HOLD_STAGES:%=$(TOP_OUT)/reports/hold_buffers_%.txt)
+$(TILE_OUT)/reports/hold_buffers_%.txt: $(TILE_OUT)/%.odb flow/check/hold_buffers.tcl
+	DATABASE=$< $(OPENROAD) flow/check/hold_buffers.tcl > $@.log 2>&1 && grep -v '^\[' $@.log > $@
 $(TOP_OUT)/reports/hold_buffers_%.txt: $(TOP_OUT)/%.odb flow/check/hold_buffers.tcl
 	DATABASE=$< $(OPENROAD) flow/check/hold_buffers.tcl > $@.log 2>&1 && grep -v '^\[' $@.log > $@
 

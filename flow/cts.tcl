@@ -24,6 +24,7 @@ foreach inst [$block getInsts] {
 # tree
 if {$design eq $tile} {
   clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  source flow/clock_tile.tcl
 } else {
   source flow/clock_top.tcl
 }
@@ -41,7 +42,6 @@ estimate_parasitics -placement
 repair_timing {*}$setup_repair
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

@@ -1,6 +1,12 @@
 source flow/backend.tcl
 
 load_stage 5_1_cts
+
+# Mirroring at the end of the tree stage flipped a different handful of cells
+# in each session, since its result depends on what the stage's earlier
+# commands leave behind, and that changed the global routes. On the database
+# as loaded it repeats.
+optimize_mirroring
 set_global_routing_layer_adjustment [join $layers -] $routing_adjustment
 
 pin_access
