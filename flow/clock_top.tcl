@@ -286,9 +286,10 @@ set offsets [dict create tiles [expr {-$tile_late}] srams [expr {-$sram_lag}] po
 
 # Extraction clocks every group earlier than the global-route estimate, and
 # the wire-heavy H-tree most. These are the mean differences by group at SS
-# in run r11, where the same tree was balanced on the estimate alone and its
-# tiles' registers came out 35 to 87 ps ahead of the top's.
-set estimate_excess [dict create tiles 73.0 srams 16.8 ports 26.0 band 13.9 centre 34.6 core 49.8]
+# in run r17, between this stage's report and the final one. Run r11's
+# figures, on which r12 to r17 were balanced, had the ports 13 ps, the
+# centre 11 ps and the core 9 ps from them.
+set estimate_excess [dict create tiles 74.8 srams 11.0 ports 39.0 band 18.7 centre 45.4 core 40.4]
 
 # sinks on a net that also feeds buffers get a leaf buffer of their own
 proc split_mixed_nets {root} {
@@ -509,8 +510,9 @@ estimate_parasitics -placement
 
 # For this stage's repairs the H-tree is derated by 0.85, on top of the
 # constraints' own derates, which brings its excess over extraction in run
-# r11 (73 ps at the tiles' pins) down to the registers' mean (37 ps). Without
-# it, hold from the tiles into the top reads 36 ps too good.
+# r11 (73 ps at the tiles' pins) down to the registers' mean (37 ps). Run r17
+# measured 74.8 and 36.8 ps. Without it, hold from the tiles into the top
+# reads 36 ps too good.
 set h_tree_cells [get_cells clk_tiles_*]
 set h_tree_nets [get_nets clk_tiles_*]
 foreach {side derate} {early 0.95 late 1.05} {

@@ -7,9 +7,11 @@ if {![grt::have_routes]} {
 
 # At the top, setup repair and the incremental routes of the global route
 # stage left two nets of the north band at 405 ps, over the slew limit, so
-# slew is repaired once more on the final global routes.
+# slew is repaired once more on the final global routes. In run r17 a repair
+# to the limit itself left one pin at 321.5 ps once extracted, so long nets
+# are buffered here against a limit 20% lower.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion_slew.rpt
@@ -18,4 +20,5 @@ global_connect
 estimate_parasitics -global_routing
 report_corners 5_2_grt_slew
 report_check_types -max_slew -violators
+report_check_types -max_slew -max_capacitance
 write_db $out/5_2_grt.odb
