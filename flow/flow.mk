@@ -1,10 +1,10 @@
 FLOW_BUILD := build/flow
 THREADS ?= 6
-# Each level's stages run at the thread counts of its recorded run (fec_tile
-# r09, baddeck_fec r14), so that a rebuild repeats it. THREADS=N on the
-# command line overrides them all.
+# Each level's stages run at fixed thread counts, so that a rebuild repeats
+# the recorded run. THREADS=N on the command line overrides them all.
 TILE_PLACE_THREADS ?= 8
 TILE_THREADS ?= 4
+TILE_ROUTE_THREADS ?= 8
 TOP_THREADS ?= 12
 TILE := fec_tile
 TOP := baddeck_fec
@@ -57,6 +57,7 @@ $(TILE_OUT)/% tile-check: export PINS := constraints/$(TILE).pins
 $(TOP_OUT)/% top-check: export PINS := constraints/$(TOP).pins
 $(TILE_OUT)/%: THREADS = $(TILE_THREADS)
 $(addprefix $(TILE_OUT)/,2_floorplan.odb 3_pdn.odb 4_1_global.odb 4_place.odb): THREADS = $(TILE_PLACE_THREADS)
+$(TILE_OUT)/5_3_route.odb: THREADS = $(TILE_ROUTE_THREADS)
 $(TOP_OUT)/%: THREADS = $(TOP_THREADS)
 
 # tile
