@@ -212,10 +212,43 @@ proc units_of {flops} {
 }
 
 if {$design eq $tile} {
+  # Each chain ends on the rising-edge flop nearest its scan_out pin, which
+  # all lie at the east end of the south edge. The top times the last tile
+  # chain of each of its own chains into a scan_out port at half a period,
+  # and in run r18's first pass the chains that ended in the west of the
+  # tile had up to 97 ps more clock-to-output than the fastest.
+  set groups [groups [units_of [dict get $domains clk]] $tile_chains]
+  set tails {}
+  for {set chain 0} {$chain < $tile_chains} {incr chain} {
+    set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    set best ""
+    set best_distance 1e9
+    foreach group $groups {
+      foreach unit $group {
+        set flop [lindex $unit 0]
+        if {[llength $unit] != 1 || ![string match SDFH* [[$flop getMaster] getName]] || $flop in $tails} {
+          continue
+        }
+        lassign [location $flop] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best $flop
+          set best_distance $distance
+        }
+      }
+    }
+    lappend tails $best
+  }
   set chain 0
-  foreach group [groups [units_of [dict get $domains clk]] $tile_chains] {
-    stitch $chain [serpentine $group]
-    puts "scan: chain $chain has [llength [join $group]] flops"
+  foreach group $groups {
+    set units [lsearch -all -inline -not -exact $group [list [lindex $tails 0]]]
+    foreach tail [lrange $tails 1 end] {
+      set units [lsearch -all -inline -not -exact $units [list $tail]]
+    }
+    stitch $chain [concat [serpentine $units] [list [lindex $tails $chain]]]
+    puts "scan: chain $chain has [expr {[llength [join $units]] + 1}] flops and ends on [[lindex $tails $chain] getName]"
     incr chain
   }
 } else {
