@@ -557,8 +557,18 @@ foreach group [lrange $groups 1 end] {
     lappend crossing_pins([expr {$group eq "centre" ? "centre" : "other"}]) [$inst getName]/CLK
   }
 }
-foreach {kind extra} {centre 30.0 other 15.0} {
-  puts "clock: [llength $crossing_pins($kind)] scan paths between groups into $kind, hold margin $extra ps wider"
+
+# The stream inputs' hold is decided by the port registers' clock against the
+# reference of the port delays. In run r17 these registers came out of the
+# tree stage's 25 ps margin with 2.7 ps at FF once extracted, and a second
+# routing of one netlist read up to 5.5 ps less on such a path, so they are
+# repaired here with a margin 15 ps wider.
+set crossing_pins(stream) {}
+foreach name [port_registers s_axis_*] {
+  lappend crossing_pins(stream) $name/CLK
+}
+foreach {kind extra} {centre 30.0 other 15.0 stream 15.0} {
+  puts "clock: [llength $crossing_pins($kind)] flops ($kind), hold margin $extra ps wider"
   foreach name $crossing_pins($kind) {
     set pin [get_pins $name]
     if {[llength $pin] != 1} {
