@@ -26,7 +26,8 @@ exchange latency                 ``exchange-latency``         at most 3 cycles w
 workload figures                 ``workload-figures-rtl``,    throughput, frame latency and exchange
                                  ``workload-figures-netlist`` latency of the workload, see below
 flat timing                      ``flat-timing``              setup and hold slack >= 0 at SS and FF in
-                                                              both modes, clk skew at most 100 ps
+                                                              both modes, clk skew at most 100 ps at
+                                                              SS and FF
 ================================ ============================ ==========================================
 
 The SDC does not limit the slew on clock paths, so the specification's
@@ -200,17 +201,95 @@ tile's final netlist is placed in each of the sixteen instances, and each net
 that crosses a tile pin gets the wires of both levels, joined at the pin.
 OpenSTA then reads the top's SDC in one mode and at one corner a session, and
 measures setup and hold and the clock arrival at every register and SRAM
-clock pin, those inside the tiles included. Skew is the spread of those
-arrivals once the exchange centre's lead and the SRAMs' lag, read from
-``flow/clock_top.tcl``, are taken off, and the spread with them is reported
-beside it. Paths at the SRAMs are estimates,
-because the SRAM has only a typical view. Insertion delay is reported without
-a bar, because every port budget counts from the mean clock arrival. In shift
-mode the clock gates pass no edge in OpenSTA, so the tree is measured in func
-only. ``flat-timing-bad`` overlays 167 ps more setup uncertainty, which is the
-same as running clk at 1.2 GHz. A session also fails on any warning or error
-of the SPEF reader, and on any driver with a load that the SPEF leaves
-unannotated, so that a wire lost in the merge cannot pass unseen.
+clock pin, those inside the tiles included. Paths at the SRAMs are estimates,
+because the SRAM has only a typical view. A session also fails on any warning
+or error of the SPEF reader, and on any driver with a load that the SPEF
+leaves unannotated, so that a wire lost in the merge cannot pass unseen.
+
+Port reference
+~~~~~~~~~~~~~~
+
+The SDC's port delays count from the clk register nearest the mean clock
+arrival, which ``at_mean_arrival`` of the sign-off command measures while the
+SDC is read. Sign-off times the top with the tiles and SRAMs as macros, so
+its mean is that of the top's own 3,101 clk registers, and so is the mean
+that the integration notes give the chip. Flat, the 79,232 registers of the
+tiles would set it. The check therefore stops clk, by a clock sense, at the
+pins where it enters each tile and at each SRAM's clock buffer while it reads
+the SDC, and lets it through again before timing. The reference pin and its
+mean are reported.
+
+On run r17 the two readings disagreed at FF by 4.3 ps on every stream input.
+The table gives them for ``s_axis_tdata[2]`` into ``ingress/in_data[2]`` in
+func, from sessions that read r17's databases as sign-off and the flat check
+do, and from the changed check on r17's merged netlist and SPEF.
+
+=============================== ========== =========== ======================== ======== ========
+reading                         sinks in   mean at FF  reference pin            its      hold
+                                the mean                                        early
+                                                                                arrival
+=============================== ========== =========== ======================== ======== ========
+sign-off, tiles as cells        3,101      351.9 ps    ingress/partner[199]     328.5 ps +2.7 ps
+flat, every sink                82,336     347.5 ps    tile[2] chien_search     324.2 ps -1.6 ps
+                                                       roots[31]
+flat, tiles and SRAMs left out  3,101      351.9 ps    ingress/partner[199]     328.5 ps +2.7 ps
+=============================== ========== =========== ======================== ======== ========
+
+The data path after the reference (64.8 and 64.9 ps) and the capture clock
+(379.1 ps) were the same in all three, and only the reference moved. The
+exchange centre's 497 registers, clocked later by design, and the port
+registers, aimed 25 ps later, are 29% of the top's registers but 1% of the
+flat sinks, which is why the flat mean lies earlier (at SS by 10.3 ps, 534.9
+against 545.2 ps). The sign-off reading is the one that holds for a chip that
+places the top as a macro. The chip's tools see the top only through its
+Liberty view, whose arcs count from the clk pin and in which the tiles are
+cells, the chip's own sign-off leaves the macro's registers out of its mean,
+and the integration notes ask the chip to balance the top's registers against
+the DSP and the PCS. A mean over every flat register is given to no one, and
+it moves with the mode, because the tiles' gated banks get no clock in shift.
+With the tiles and SRAMs left out, the check reads +2.7, +3.1 and +4.0 ps on
+r17's three stream inputs that had failed, as sign-off does, and its four
+sessions on r17 pass hold in both modes at SS and FF.
+
+Clock skew
+~~~~~~~~~~
+
+Skew is the spread of the arrivals at every sink once the exchange centre's
+lead and the SRAMs' lag, read from ``flow/clock_top.tcl``, are taken off, and
+the spread with them is reported beside it. The bar follows from the clock
+structure in the floorplan document (Clocking): registers of one group lie
+within the port-register bar of 50 ps, and the groups are balanced to within
+a delay stage (24 ps at SS), so every register lies within 100 ps, a tenth of
+the period. At FF neither term is larger, because sign-off holds the port
+registers to the same 50 ps at every corner and a stage takes about 15 ps,
+so the bar at FF is 100 ps too.
+
+The lead and the lag are set in delay stages on late arrivals at SS, and
+shrink with the tree at FF. In run r17 every sink's arrival at FF was 0.65
+of that at SS on average (0.62 to 0.70), so at FF the check takes off 0.65
+of both, 55.2 and 26.0 ps. Taking off the SS figures there took 30 ps too
+much from the centre's registers, which then read as the earliest sinks:
+
+===================================== ========== ==========
+r17, func                             SS         FF
+===================================== ========== ==========
+spread, no offsets taken off          133.2 ps   68.9 ps
+skew, SS offsets (85 and 40 ps)       103.7 ps   109.7 ps
+skew, offsets scaled to the corner    103.7 ps   80.0 ps
+===================================== ========== ==========
+
+Insertion delay is reported without a bar, because every port budget counts
+from the mean clock arrival. In shift mode the clock gates pass no edge in
+OpenSTA, so the tree is measured in func only.
+
+Bad inputs
+~~~~~~~~~~
+
+``flat-timing-bad`` overlays 167 ps more setup uncertainty, which is the same
+as running clk at 1.2 GHz, in func at SS. It then derates tile 8's clock leaf
+buffer by 4 in func at FF (``tests/cases/flat_skew_tile8_late.sdc``), which
+makes the tile's registers 45 ps later, and passes only if the session fails
+on the skew bar at FF. On r17's merged design that session read 123.9 ps.
 ``flat-spef-bad`` points one coupling capacitor of a copy of the merged SPEF
 at a missing net.
 

@@ -46,7 +46,8 @@ flat-timing: $(FLAT_DESIGN).spef
 	done; \
 	exit $$status
 
-# the check must refuse the clock at 1.2 GHz in func at SS
+# the check must refuse the clock at 1.2 GHz in func at SS, and tile 8
+# clocked 45 ps late in func at FF, there on the skew bar
 flat-timing-bad: $(FLAT_DESIGN).spef
 	@if $(MAKE) --no-print-directory -f flow/check/flat.mk FLOW_BUILD=$(FLOW_BUILD) FLAT_OUT=$(FLAT_OUT)/bad \
 	    FLAT_DESIGN=$(FLAT_DESIGN) flat-timing-bad-session; then \
@@ -54,10 +55,21 @@ flat-timing-bad: $(FLAT_DESIGN).spef
 	else \
 	  echo "flat-timing-bad: the check refused the clock at 1.2 GHz, as it must"; \
 	fi
+	@if $(MAKE) --no-print-directory -f flow/check/flat.mk FLOW_BUILD=$(FLOW_BUILD) FLAT_OUT=$(FLAT_OUT)/bad \
+	    FLAT_DESIGN=$(FLAT_DESIGN) flat-skew-bad-session; then \
+	  echo "flat-timing-bad: the check passed tile 8 clocked late at FF"; exit 1; \
+	elif grep -q "^check: FAIL func FF, clk skew .* at FF$$" $(FLAT_OUT)/bad/skew_func_FF.log; then \
+	  echo "flat-timing-bad: the check refused tile 8 clocked late at FF on the skew bar, as it must"; \
+	else \
+	  echo "flat-timing-bad: the check failed, but not on the skew bar at FF, see $(FLAT_OUT)/bad/skew_func_FF.log"; exit 1; \
+	fi
 
-.PHONY: flat-timing-bad-session
+.PHONY: flat-timing-bad-session flat-skew-bad-session
 flat-timing-bad-session:
 	$(call flat_session,$(FLAT_OUT)/func_SS,func,SS,tests/cases/flat_period_833ps.sdc)
+
+flat-skew-bad-session:
+	$(call flat_session,$(FLAT_OUT)/skew_func_FF,func,FF,tests/cases/flat_skew_tile8_late.sdc)
 
 # the check must refuse a coupling capacitor on a missing net
 # Only a refusal by the SPEF reader rule counts, because the session may fail on slack as well.

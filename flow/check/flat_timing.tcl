@@ -172,6 +172,88 @@ if {$loadless} {
   lappend notes "$loadless drivers without any load have no parasitics and are not counted"
 }
 
+# macro sinks
+# Port delays count from the mean clk arrival that at_mean_arrival takes while
+# the SDC is read. Sign-off takes it over the top's own registers, with the
+# tiles and SRAMs as macros, and that is the mean the chip is given. Flat, the
+# tiles' registers would outnumber the top's 25 to 1 and move the reference,
+# so clk is stopped where it enters each tile and each SRAM's clock buffer for
+# the read. A positive sense then lets it through again, as these buffers do.
+proc clock_inputs {driver} {
+  set inputs {}
+  foreach edge [join [get_timing_edges -of_objects [get_cells -of_objects $driver]]] {
+    if {[$edge role] eq "combinational" && [get_full_name [$edge to_pin]] eq [get_full_name $driver]} {
+      lappend inputs [$edge from_pin]
+    }
+  }
+  return $inputs
+}
+
+proc net_driver {net} {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    stop "clock net [get_full_name $net] has [llength $drivers] drivers"
+  }
+  return [lindex $drivers 0]
+}
+
+set tile_registers {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match {tile\[*} [get_full_name $pin]]} {
+    lappend tile_registers $pin
+  }
+}
+set stops {}
+set seen {}
+set nets [get_nets -of_objects $tile_registers]
+while {[llength $nets]} {
+  set net [lindex $nets end]
+  set nets [lreplace $nets end end]
+  set name [get_full_name $net]
+  if {[dict exists $seen $name]} {
+    continue
+  }
+  dict set seen $name 1
+  set driver [net_driver $net]
+  if {[string match {tile\[*} [get_full_name $driver]]} {
+    foreach pin [clock_inputs $driver] {
+      lappend nets [get_nets -of_objects $pin]
+    }
+    continue
+  }
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[string match {tile\[*} [get_full_name $pin]]} {
+      lappend stops $pin
+    }
+  }
+}
+set tile_entries [llength $stops]
+set sram_clock_pins [get_pins -quiet -of_objects $srams -filter "lib_pin_name == clk"]
+set sram_clock_names {}
+foreach pin $sram_clock_pins {
+  lappend sram_clock_names [get_full_name $pin]
+}
+foreach pin $sram_clock_pins {
+  set net [get_nets -of_objects $pin]
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_full_name $load] ni $sram_clock_names} {
+      stop "the SRAM clock net [get_full_name $net] also reaches [get_full_name $load]"
+    }
+  }
+  lappend stops {*}[clock_inputs [net_driver $net]]
+}
+if {$tile_entries < 16 || [llength $sram_clock_pins] != [llength $srams]} {
+  stop "clk enters the tiles at $tile_entries pins and reaches [llength $sram_clock_pins] SRAMs"
+}
+foreach pin $stops {
+  foreach edge [join [get_timing_edges -from $pin]] {
+    if {[$edge role] eq "combinational" && [$edge sense] ne "positive_unate"} {
+      stop "clk enters [get_full_name $pin], which is not a buffer"
+    }
+  }
+}
+set_sense -type clock -stop_propagation $stops
+
 # constraints
 set ::clock_tree_built 1
 set sdc_misses {}
@@ -203,6 +285,17 @@ if {[llength $sdc_misses]} {
 if {![llength [get_clocks -quiet clk]]} {
   stop "mode $mode: no clock clk"
 }
+
+# port reference, then the macro sinks clocked again
+set reference_mean [mean_clock_arrival clk]
+set references [array names ::clock_arrival::chosen clk,*]
+if {[llength $references] != 1} {
+  stop "mode $mode: [llength $references] reference pins chosen for clk"
+}
+set reference_pin [string range [lindex $references 0] 4 end]
+set_sense -type clock -positive $stops
+row "clk reference, mean of top registers (ps)" [format %.1f $reference_mean]
+lappend notes "clk port delays count from $reference_pin, with [llength $tile_registers] tile registers and [llength $sram_clock_pins] SRAMs left out of the mean"
 
 # setup and hold
 proc through_sram {path_end} {
@@ -298,6 +391,14 @@ foreach name {centre_lead sram_lag} {
     stop "flow/clock_top.tcl sets no $name"
   }
 }
+
+# The script sets both offsets in delay stages on late arrivals at SS. At FF
+# the tree's delays are 0.65 of those at SS (run r17, over every sink), so the
+# offsets are taken off at that fraction.
+set corner_scale [dict get {SS 1.0 FF 0.65} $corner]
+foreach name {centre_lead sram_lag} {
+  set intended($name) [expr {$corner_scale * $intended($name)}]
+}
 set arrivals {}
 set raw_arrivals {}
 set unclocked 0
@@ -328,8 +429,9 @@ set latest [lindex $arrivals end 1]
 set skew [expr {$latest - $earliest}]
 set tile_sinks [llength [lsearch -all -index 0 $arrivals "tile\\\[*"]]
 
-# Skew is held to a tenth of the period. Insertion is only reported, because
-# every port budget counts from the mean arrival and so takes no part of it.
+# Skew is held to a tenth of the period at both corners. Insertion is only
+# reported, because every port budget counts from the mean arrival and so
+# takes no part of it.
 set skew_bar 100.0
 set raw_arrivals [lsort -real $raw_arrivals]
 row "clk sinks" [llength $arrivals]
@@ -337,14 +439,10 @@ row "clk sinks inside tiles" $tile_sinks
 row "clk insertion min (ps)" [format %.1f [lindex $raw_arrivals 0]]
 row "clk insertion max (ps)" [format %.1f [lindex $raw_arrivals end]]
 row "clk spread with the centre's and SRAMs' offsets (ps)" [format %.1f [expr {[lindex $raw_arrivals end] - [lindex $raw_arrivals 0]}]]
-row "centre lead, SRAM lag (ps)" "$intended(centre_lead), $intended(sram_lag)"
-if {$corner eq "SS"} {
-  row "clk skew (ps)" [format %.1f $skew] "<= $skew_bar" [expr {$skew <= $skew_bar ? "pass" : "FAIL"}]
-  if {$skew > $skew_bar} {
-    lappend failures [format "clk skew %.1f ps above %.0f ps" $skew $skew_bar]
-  }
-} else {
-  row "clk skew (ps)" [format %.1f $skew]
+row "centre lead, SRAM lag (ps)" [format "%.1f, %.1f" $intended(centre_lead) $intended(sram_lag)]
+row "clk skew (ps)" [format %.1f $skew] "<= $skew_bar" [expr {$skew <= $skew_bar ? "pass" : "FAIL"}]
+if {$skew > $skew_bar} {
+  lappend failures [format "clk skew %.1f ps above %.0f ps at %s" $skew $skew_bar $corner]
 }
 
 set sink_file [open $result.sinks w]
