@@ -50,10 +50,12 @@ sign-off run, the top's sign-off was killed for memory in run r15, with
 17.7 GB in its main process.
 
 Every stage runs at a fixed thread count: the tile at 8 threads through
-placement and 4 from the clock tree on, the top at 12
-(``TILE_PLACE_THREADS``, ``TILE_THREADS`` and ``TOP_THREADS`` in
-``flow/flow.mk``). These are the counts at which the recorded runs r09 and
-r14 were made, and ``THREADS=N`` on the command line overrides all of them.
+placement, 4 for the clock tree, global route and the stages after routing,
+and 8 for detailed routing, and the top at 12 (``TILE_PLACE_THREADS``,
+``TILE_THREADS``, ``TILE_ROUTE_THREADS`` and ``TOP_THREADS`` in
+``flow/flow.mk``). The recorded runs r09 and r14 were made at 4 threads for
+the whole tile back end, and r18 routed the tile at 8, in 29 minutes
+against 57. ``THREADS=N`` on the command line overrides all of them.
 At these counts run r15 rebuilt both levels from a clean checkout and
 repeated r09's tile exactly. Its top has the same cells, places and wires as
 r14's, and only two hold buffers on the stream inputs and their output nets
@@ -82,6 +84,16 @@ wires are estimated with the resistance and capacitance of M5 (19 ohm/um) in
 place of the platform's 51 ohm/um. The clock gates (ICGx1) stay in the tree,
 and each gets a subtree of its own. The tile's views state the insertion from
 its clk pin to its registers at each corner (``fec_tile_<corner>.clock``).
+
+The builder balances the register tree and each gated subtree on its own,
+and in run r16 their leaves lay 49 ps apart at SS once extracted: the
+decode bank's gated subtrees at 272 ps, the register tree's leaves at the
+flip list and the commit control at 323 ps, and 20 to 30 ps between leaves
+of the register tree itself. ``flow/clock_tile.tcl`` therefore brings every
+leaf to the 95th percentile of the leaves' arrivals on a global route of
+the tile, with BUFx2 stages in front of the leaf's buffer (about 20 ps each
+at SS, in up to four rounds), and then gives a leaf still more than 4 ps
+early the RVT twin of its buffer (about 8 ps later).
 
 The top's tree is built by ``flow/clock_top.tcl`` and is described with its
 figures in the floorplan document (Clocking). Its trunk, the H-tree to the

@@ -299,23 +299,28 @@ band's trunk no earlier at all. No scaling of the layers' resistance and
 capacitance matched every group at once (tried on r11's global route with
 0.68 of the resistance and 0.57 of the capacitance, on M2 to M7, on M4 and
 M5, and on M6 and M7). The balance therefore subtracts from each leaf's
-estimate its group's mean excess in r11:
+estimate its group's mean excess, measured as the difference between the
+tree stage's clock report and the final one. Runs r12 to r17 were balanced
+on r11's figures. They were measured again on r17, whose port registers,
+centre and core had moved by 9 to 13 ps from them, and the flow now uses
+r17's:
 
-============= ============
-group         excess, ps
-============= ============
-tile pins     73.0
-SRAM pins     16.8
-port regs     26.0
-band          13.9
-centre        34.6
-core          49.8
-============= ============
+============= ============ ============
+group         excess, r11  excess, r17
+============= ============ ============
+tile pins     73.0         74.8
+SRAM pins     16.8         11.0
+port regs     26.0         39.0
+band          13.9         18.7
+centre        34.6         45.4
+core          49.8         40.4
+============= ============ ============
 
 For the repairs of the tree stage, the H-tree's cells and nets are derated
 by 0.85 on top of the constraints' derates, which brings the tile pins'
 excess down to the register groups' mean of 37 ps (checked on r11's global
-route). Without it, hold from the tiles into the top's registers would read
+route; r17 measured 74.8 ps at the tile pins and 36.8 ps for the register
+groups, so the factor stands). Without it, hold from the tiles into the top's registers would read
 36 ps better than extracted. The later stages repair on the plain estimate,
 and leaves of one group moved apart by up to 40 ps once extracted in r11,
 so the tree stage repairs hold with a margin of 25 ps, against 8 ps at the
@@ -324,6 +329,13 @@ two groups' estimate errors, and into the centre its lead. In run r12 nine
 of them missed hold by up to 15 ps at FF once extracted, so at the tree
 stage a flop whose scan input comes from another group is repaired with a
 hold margin 15 ps wider, and 30 ps wider in the centre.
+
+The stream input registers are repaired at the tree stage with a margin
+15 ps wider as well, 40 ps in all. Their hold at FF depends on their own
+clock against the reference of the port delays. In r17 extraction took up
+to 33.3 ps off what the tree stage had left on them (s_axis_tdata[2] into
+ingress/in_data[2], from 36.0 ps to +2.7 ps), and a second routing of one
+netlist read up to 5.5 ps less on such a path, which makes 38.8 ps.
 
 In run r11, balanced on the estimate alone, the extracted clock reached the
 groups as below (mean late arrival at SS and early arrival at FF, in ps):
@@ -351,6 +363,8 @@ the groups are brought to one arrival within a delay stage, so that every
 register of the die, the tiles' included, lies within 100 ps, a tenth of the
 period, once the centre's 85 ps lead and the SRAMs' 40 ps lag are taken off
 their arrivals. The check takes both offsets from ``flow/clock_top.tcl``.
+The same bar holds at FF, where the offsets are scaled by 0.65, the mean
+ratio of FF to SS arrivals in r17 (the checks document, Flat timing).
 
 Scan
 ----
