@@ -50,5 +50,32 @@ foreach corner $corners {
   }
 }
 
-file copy -force $reports/5_3_route_drc.txt $reports/5_4_eco_drc.txt
+# nets routed again
+# Sign-off's DRC check found the wires of two nets of run r18's tile in a
+# corner spacing clash on M2 (at 15.327, 14.985 um), which the router's own
+# check had passed. Their wires are taken out and the router runs once more
+# over the whole database, which reroutes them.
+set reroute_nets [dict create fec_tile {net5047 flip_lists/net4649}]
+if {[dict exists $reroute_nets $design]} {
+  set block [ord::get_db_block]
+  foreach name [dict get $reroute_nets $design] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco: no routed net $name"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  set violations 0
+  if {[file exists $reports/5_4_eco_drc.rpt]} {
+    set violations [llength [regexp -all -inline -line {^violation type} [exec cat $reports/5_4_eco_drc.rpt]]]
+  }
+  set report_file [open $reports/5_4_eco_drc.txt w]
+  puts $report_file "violations $violations"
+  close $report_file
+  puts "eco: [llength [dict get $reroute_nets $design]] nets routed again, $violations violations"
+  report_corners 5_4_eco_rerouted
+} else {
+  file copy -force $reports/5_3_route_drc.txt $reports/5_4_eco_drc.txt
+}
 write_db $out/5_4_eco.odb
