@@ -8,10 +8,14 @@ kit and only a typical Liberty view. The figures below come from run r14 of
 the top, built on run r09 of the tile, unless a table names another run. Run
 r15, one ``make signoff`` from a clean checkout, rebuilt both levels with
 the same cells, places and wires, and is release 1.0. Runs r16 and r17
-rebuilt both levels with the stand-back rule, which changes no port, pin
-file, clock, supply or outline. Their figures for these notes (insertion,
-port arcs, power split, scan chain lengths) have not been taken, and the
-views that ``make handoff`` builds now come from their layouts.
+rebuilt both levels with the stand-back rule, which changes no port, clock
+or supply. Run r18 then sized both outlines again for its larger tile: the
+macro of this revision is 564.948 x 470.880 um and its tile 128.952 x
+75.330 um, with every pin in the same order, on the same edge and layer,
+and the pin files regenerated for the new edges. The figures of these notes
+(insertion, port arcs, power split, scan chain lengths, outline) have not
+been taken on r18, and the views that ``make handoff`` builds now come from
+its layouts.
 
 Views
 -----
@@ -59,7 +63,8 @@ edge, layer, index along the edge and the offset of the pin's centre, in the
 format that Floorplan, section Pin files, defines. The floorplan places every
 pin from them and the floorplan check holds the placed pins to them, so the
 pins of the LEF and the GDS are where the files say. The macro's file is
-written for its die of 556.308 x 463.590 um, and every pin is on M5, 0.024 um
+written for its die, 564.948 x 470.880 um in this revision (556.308 x
+463.590 um in release 1.0), and every pin is on M5, 0.024 um
 wide and 0.2 um deep.
 
 ===== ===== ====================================================================
