@@ -29,6 +29,8 @@ r15 clean rebuild, top        baddeck_fec sign-off     +9.7     0.0       +0.7  
 r16 stand-back rule, tile     fec_tile    sign-off     +2.6     0.0       +10.2     0          0 / 0        2,405+166   271        5,873 um2, 66.2%
 r16 stand-back rule, top      baddeck_fec global route -115.8   -819.7    +5.8      0          not run      not kept    n/a        stopped in routing [1]_
 r17 top, chain order, slew    baddeck_fec sign-off     +9.1     0.0       +2.6      0          7 / 0        6,939+2     545, 655   5,445 um2, 63.6% [1]_
+r18 outlines at 58%, tile     fec_tile    sign-off     +2.5     0.0       +10.7     0          0 / 0        3,960+47    242        5,906 um2, 64.1%
+r18 outlines at 58%, top      baddeck_fec final (flow) -5.9     -5.9      +0.1      0          0 / see rec. 7,637+9     547, 684   5,575 um2, 63.9% [1]_
 === ========================= =========== ============ ======== ========= ========= ========== ============ =========== ========== ====================
 
 Hold is the worst hold slack at FF. DRC gives the router's markers, then the
@@ -46,7 +48,10 @@ r12's setup miss is a scan input, and the exchange request meets setup by
 through the ECO stage again, and signs off the top. r15 is one ``make
 signoff`` from a clean checkout, which repeated r09's tile and r14's top
 (runs/r15_clean_rebuild.rst). r16 and r17 carry the stand-back rule
-(runs/r16_r17_standback_rule.rst). "not kept" marks a figure whose log was
+(runs/r16_r17_standback_rule.rst). r18 sizes both outlines again at 58%
+(runs/r18_outlines_at_58.rst); its tile's clock column is the mean from the
+tile's slow view, its top is a first pass on the tile's second pass, and
+its slack is the flow's final timing. "not kept" marks a figure whose log was
 overwritten by a later run.
 
 .. [1] Top utilization counts the sixteen tiles and three SRAMs as macros.
