@@ -355,7 +355,11 @@ core          644          600          361          337
 extracted final database. A tile's registers come 250.4 ps (SS) and
 133.4 ps (FF) after its pin, so in r11 they led the core's registers by
 35 ps and the port registers by 46 ps at SS. The figures of the corrected
-balance are in the run records of r12 and r13.
+balance are in the run records of r12 and r13. Run r17 on r11's excess
+figures left the port registers and the centre 43 ps, almost two stages,
+ahead of their aims at SS once extracted. Run r18, on the new die and on
+r17's figures, brought every group to within 13 ps of its aim, about half
+a stage (run record r18, section Top).
 
 The flat check's skew bar is derived from this structure. Registers that
 share a group lie within the port-register bar of 50 ps of each other, and
