@@ -179,3 +179,37 @@ Checks
 
 Flat timing of this top with the pass 3 tile, with the port reference
 taken from the top's own registers as sign-off takes it:
+
+.. code-block:: text
+
+   func_SS: setup worst slack (ps)     -20.4   >= 0     FAIL
+   func_SS: hold worst slack (ps)       18.4   >= 0     pass
+   func_SS: clk skew (ps)               81.9   <= 100.0 pass
+   func_FF: setup worst slack (ps)     122.7   >= 0     pass
+   func_FF: hold worst slack (ps)      -13.3   >= 0     FAIL
+   func_FF: clk skew (ps)               72.9   <= 100.0 pass
+   shift_SS: setup 218.5, hold 18.4 ps  pass
+   shift_FF: setup 528.0, hold -13.3 ps FAIL
+
+The flat clock skew is within its bar at both corners (r17: 103.7 ps at
+SS), with the centre's lead and the SRAMs' lag scaled by 0.65 at FF. The
+stream inputs that missed hold at FF in r17 now meet it. The misses are
+new and sit on the exchange, between the tiles and the centre:
+
+* setup at SS in func on the grant from exchange_centre/grant[12] into
+  tile 12's exchange_queue/count[3] (9 endpoints, -93.5 ps in all);
+* hold at FF in both modes from tile 9's exchange_queue/out_index[3] into
+  exchange_centre/in_index[39] and in_index[23] (3 endpoints).
+
+The top was timed and repaired against pass 2's views, while the flat
+netlist holds pass 3's tile, whose routing differs everywhere. How much
+of each miss that difference explains, and how much the new die, was not
+separated in this run.
+
+Sign-off
+--------
+
+The tile's whole sign-off run with ``--record`` (build/signoff/fec_tile)
+ends in ``SIGNOFF PASS fec_tile: 27 passed`` and wrote the tile's row of
+runs/signoff.csv: setup +2.5 ps at SS, hold +10.7 ps at FF, die
+9,714 um2, power 7.72 mW in the workload at TT.

@@ -18,15 +18,15 @@ baddeck_fec,wire_length_um,738959
 fec_tile,bench_latency_cycles,261
 fec_tile,bench_latency_spread_cycles,0
 fec_tile,bench_throughput_gbps,111.533
-fec_tile,cell_area_um2,5872.71
-fec_tile,core_area_um2,8917.42
-fec_tile,die_area_um2,9345.84
+fec_tile,cell_area_um2,5906.15
+fec_tile,core_area_um2,9277.37
+fec_tile,die_area_um2,9713.95
 fec_tile,excepted_endpoints,0
 fec_tile,exceptions,2
-fec_tile,hold_slack_ns,0.010222
+fec_tile,hold_slack_ns,0.010683
 fec_tile,period_ns,1
-fec_tile,power_mw,7.6081
-fec_tile,setup_slack_ns,0.002572
+fec_tile,power_mw,7.71851
+fec_tile,setup_slack_ns,0.002534
 fec_tile,synth_cells,40376
 fec_tile,timed_endpoints,19932
-fec_tile,wire_length_um,193220
+fec_tile,wire_length_um,193047
