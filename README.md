@@ -21,10 +21,11 @@ This revision is not signed off. It adds the stand-back rule, which closes
 the faults R14 and R15 of the design review, and run r18 laid both levels
 out again in outlines sized at 58% for it: a tile of 128.952 x 75.330 um
 and a die of 564.948 x 470.880 um, with the pin order unchanged. The tile
-passes every sign-off check of run r18. The top of r18 is a first pass on
-the new die and does not close: it misses setup by 5.9 ps at SS in the
-flow's final timing, and flat timing of the hierarchy misses setup on the
-exchange grant into the tiles. Release 1.0 (commit f6c8bbb, run r15), the
+ends in `SIGNOFF PASS fec_tile` in run r18. The top of r18 is a first pass
+on the new die, built on the tile's second pass, and does not close: its
+sign-off misses setup by 7.2 ps at SS on one scan output path, and flat
+timing of the hierarchy misses setup on the exchange grant into the tiles
+and hold on the exchange request into the centre. Release 1.0 (commit f6c8bbb, run r15), the
 design before the stand-back rule, is signed off at both levels (see
 *Release*).
 
@@ -36,7 +37,7 @@ design before the stand-back rule, is signed off at both levels (see
 | latency, last word in to first word out | at most 280 cycles, the same for every frame | 261 cycles, spread 0 | as above |
 | exchange latency without contention | at most 3 cycles | 3 cycles over the workload's 470 uncontended messages; 4 to 5 cycles for the 40 contended | workload-figures as above |
 | core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C; hold at FF | setup +2.5 ps at SS, hold +10.7 ps at FF | sign-off r18 |
-| core clock, top | 1.0 GHz at SS; hold at FF | **missed:** setup -5.9 ps at SS (the exchange request from tile 1), hold +0.1 ps at FF, in the flow's final timing of r18; r17 signed off setup +9.1 ps and hold +2.6 ps in the old outline | flow r18, sign-off r17 |
+| core clock, top | 1.0 GHz at SS; hold at FF | **missed:** setup -7.2 ps at SS on one path, tile 1's last scan chain into scan_out[0]; every other setup and hold check met | sign-off r18 (the top one pass behind the tile) |
 | tile size | about 24,000 cells | 40,376 cells at CHIEN_P = 24 | r16 synthesis, RTL of a3cbf44 |
 | top own size | about 16,000 cells | 28,027 cells | r17 synthesis |
 | tile utilization | 58% | 58.0% floorplan, 59.3% placed, in the outline sized again for the stand-back netlist | r18 |
@@ -47,12 +48,12 @@ design before the stand-back rule, is signed off at both levels (see
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 19 (28 and 17 in the release run, where the extra bench cases do not count), top 29 and 16 | sign-off r16, its release run, r17 |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off r16, r17 |
 | scan chains | every chain shifts | tile 4 chains, top 9 chains (up to 10,291 flops), intact | scan-tile and scan-top on r16 and r17 |
-| data slew | at most 320 ps (Liberty) | no pin over the limit in the flow's final timing of r18; sign-off r17 had one pin at 321.5 ps | flow r18, sign-off r17 |
+| data slew | at most 320 ps (Liberty) | met at every pin (r17 had one pin at 321.5 ps) | sign-off r18 |
 | DRC | no class of error beyond a stock block's | met at both levels | sign-off r16, r17 |
 | four-state simulation | no control output unknown after reset | none unknown (RTL) | xprop, e264566 |
 | port register skew | at most 50 ps | top 45.2 ps at SS, 34.9 ps at TT, 37.0 ps at FF; tile 31.9 ps | sign-off r16, r17 |
 | clock pin slew | at most 60 ps at TT | top 36.1 ps, tile 17.5 ps | sign-off r16, r17 |
-| clock skew, flat | at most 100 ps (project bar, with the centre's 85 ps lead and the SRAMs' 40 ps lag taken off) | **missed:** 103.7 ps at SS; flat setup and hold met at SS and FF and in both modes, but for **hold -1.6 ps at FF** (func) on three stream input registers | flat-timing on r16 and r17 |
+| clock skew, flat | at most 100 ps at SS and FF (project bar, with the centre's 85 ps lead and the SRAMs' 40 ps lag taken off, scaled by 0.65 at FF) | 81.9 ps at SS, 72.9 ps at FF; flat **setup -20.4 ps** at SS (func, exchange grant into tile 12) and **hold -13.3 ps** at FF (both modes, tile 9 into the centre) | flat-timing on r18 |
 | power | reported | 172.1 mW at TT in the workload (SRAMs estimated) | sign-off r17 |
 
 The run records are in [runs/](runs/index.rst), and the project's own checks
@@ -84,14 +85,16 @@ as sign-off does, and holds the clock skew to 100 ps at FF too.
 
 Open, and listed in `signoff/pending`:
 
-- the top of r18 misses setup by 5.9 ps at SS in the flow's final timing
-  (the exchange request from tile 1 into the centre). It was built on the
-  tile's second pass, before the tile's last routing, and before the
-  repeated slew repair, and has to be rebuilt on the final tile.
+- the top's sign-off of r18 misses setup by 7.2 ps at SS on the path from
+  tile 1's last scan chain into scan_out[0], which crosses from the west
+  column to the east half of the south edge. The top was built on the
+  tile's second pass and before the repeated slew repair at global route,
+  and has to be rebuilt on the final tile.
 - flat timing of r18 misses setup by 20.4 ps at SS in func, on the
   exchange grant from the centre into tile 12's exchange queue (9
-  endpoints). Its clock skew is 81.9 ps at SS, within the bar.
-- the top's sign-off of r18 (see the run record for its outcome).
+  endpoints), and hold by 13.3 ps at FF on the exchange request from tile
+  9 into the centre (3 endpoints). Its clock skew is 81.9 ps at SS and
+  72.9 ps at FF, within the bar, and the stream inputs meet hold.
 
 Also not yet done:
 
