@@ -213,3 +213,33 @@ The tile's whole sign-off run with ``--record`` (build/signoff/fec_tile)
 ends in ``SIGNOFF PASS fec_tile: 27 passed`` and wrote the tile's row of
 runs/signoff.csv: setup +2.5 ps at SS, hold +10.7 ps at FF, die
 9,714 um2, power 7.72 mW in the workload at TT.
+
+The top's whole sign-off run (``signoff run signoff/baddeck_fec.toml -j 8``,
+build/signoff/baddeck_fec, without ``--record``) passed lock, design,
+equivalence, LVS, DRC, placement, mutants, coverage, power, crossings,
+parasitics, corners, grid and macros. Data slew is met at every pin, and
+the only electrical item that failed was the pending row of r17's slew
+pin, under which nothing fails any more (the row is removed). Hold is
+met in both modes: +20.3 ps at SS, +10.9 ps at TT and +0.1 ps at FF.
+It failed on:
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.007235 ns (at least 0), tile[1].fec_tile/scan_out[0]
+        to scan_out[0]; 1 of 173 endpoints miss
+   fail drop/VSS: 2.6421 % (at most 2.5), 18.5 mV at
+        clk_delay_clk_split_clknet_leaf_25_clk_band_root_1_0 (276.372, 442.26)
+
+The setup miss is the scan output path of the flow's global route stage,
+which routing and the ECO stage brought from -112.1 to -7.2 ps. The IR
+drop rose from r17's 1.50% to 2.64% in the new band, near the north
+edge, and was not looked into in this run. Both are listed in
+``signoff/pending``, as are the two flat misses. Items that had not
+finished when this record was written are given in the closing
+paragraph below.
+
+Not done in this run: a clean-checkout ``make signoff`` of the revision,
+the release runs, the integration notes' figures on the new layout, the
+project's other layout checks (scan shift, workload figures on the
+netlists, design checks) on r18, and the rebuild of the top on the tile's
+third pass with the repeated slew repair.
