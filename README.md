@@ -44,7 +44,7 @@ design before the stand-back rule, is signed off at both levels (see
 | die | 1.2:1, long edge north | 564.9 x 470.9 um, 1.200 (tile 128.952 x 75.330 um) | r18 |
 | channels between tiles | at most 12 um | 11.88 um (columns), 11.07 um (rows) | r18 |
 | SLVT share | at most 25% of cells | 2.1% tile, 2.9% top (final) | tile-final-check and top-final-check on r16 and r17 |
-| static IR drop | 3% in all, 0.5% tile and 2.5% top | 0.16% tile, 1.50% (VSS 1.50%, VDD 1.31%) top | sign-off r16, r17 |
+| static IR drop | 3% in all, 0.5% tile and 2.5% top | tile within its limit (sign-off r18 passes); **top missed:** 2.64% on VSS near the north edge of the band (r17: 1.50%) | sign-off r18 |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 19 (28 and 17 in the release run, where the extra bench cases do not count), top 29 and 16 | sign-off r16, its release run, r17 |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off r16, r17 |
 | scan chains | every chain shifts | tile 4 chains, top 9 chains (up to 10,291 flops), intact | scan-tile and scan-top on r16 and r17 |
@@ -90,6 +90,8 @@ Open, and listed in `signoff/pending`:
   column to the east half of the south edge. The top was built on the
   tile's second pass and before the repeated slew repair at global route,
   and has to be rebuilt on the final tile.
+- the top's static IR drop on VSS, 2.64% against 2.5%, at a clock delay
+  stage near the north edge of the band, in the new outline (r17: 1.50%).
 - flat timing of r18 misses setup by 20.4 ps at SS in func, on the
   exchange grant from the centre into tile 12's exchange queue (9
   endpoints), and hold by 13.3 ps at FF on the exchange request from tile
