@@ -23,7 +23,8 @@ out again in outlines sized at 58% for it: a tile of 128.952 x 75.330 um
 and a die of 564.948 x 470.880 um, with the pin order unchanged. The tile
 ends in `SIGNOFF PASS fec_tile` in run r18. The top of r18 is a first pass
 on the new die, built on the tile's second pass, and does not close: its
-sign-off misses setup by 7.2 ps at SS on one scan output path, and flat
+sign-off misses setup by 7.2 ps at SS on one scan output path and the
+static drop on VSS (2.64% against 2.5%), and flat
 timing of the hierarchy misses setup on the exchange grant into the tiles
 and hold on the exchange request into the centre. Release 1.0 (commit f6c8bbb, run r15), the
 design before the stand-back rule, is signed off at both levels (see
