@@ -234,9 +234,17 @@ The setup miss is the scan output path of the flow's global route stage,
 which routing and the ECO stage brought from -112.1 to -7.2 ps. The IR
 drop rose from r17's 1.50% to 2.64% in the new band, near the north
 edge, and was not looked into in this run. Both are listed in
-``signoff/pending``, as are the two flat misses. Items that had not
-finished when this record was written are given in the closing
-paragraph below.
+``signoff/pending``, as are the two flat misses. The clock check also
+failed, on the clock pin slew at TT:
+
+.. code-block:: text
+
+   fail slew/func/TT: 101.7 ps (at most 60), ingress/write_data[108]$_DFF_P_/CLK; 4 of 3186 pins over
+
+These four ingress registers were not looked into in this run, and the
+miss is listed too. The record check had not finished when this record
+was written. It compares the run with r17's row, from the old outline,
+and this run is not a candidate for the top's row.
 
 Not done in this run: a clean-checkout ``make signoff`` of the revision,
 the release runs, the integration notes' figures on the new layout, the

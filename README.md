@@ -53,7 +53,7 @@ design before the stand-back rule, is signed off at both levels (see
 | DRC | no class of error beyond a stock block's | met at both levels | sign-off r16, r17 |
 | four-state simulation | no control output unknown after reset | none unknown (RTL) | xprop, e264566 |
 | port register skew | at most 50 ps | top 45.2 ps at SS, 34.9 ps at TT, 37.0 ps at FF; tile 31.9 ps | sign-off r16, r17 |
-| clock pin slew | at most 60 ps at TT | top 36.1 ps, tile 17.5 ps | sign-off r16, r17 |
+| clock pin slew | at most 60 ps at TT | tile within the limit (sign-off r18 passes); **top missed:** 101.7 ps on four ingress registers (r17: 36.1 ps) | sign-off r18 |
 | clock skew, flat | at most 100 ps at SS and FF (project bar, with the centre's 85 ps lead and the SRAMs' 40 ps lag taken off, scaled by 0.65 at FF) | 81.9 ps at SS, 72.9 ps at FF; flat **setup -20.4 ps** at SS (func, exchange grant into tile 12) and **hold -13.3 ps** at FF (both modes, tile 9 into the centre) | flat-timing on r18 |
 | power | reported | 172.1 mW at TT in the workload (SRAMs estimated) | sign-off r17 |
 
@@ -91,6 +91,8 @@ Open, and listed in `signoff/pending`:
   column to the east half of the south edge. The top was built on the
   tile's second pass and before the repeated slew repair at global route,
   and has to be rebuilt on the final tile.
+- the top's clock pin slew at TT, 101.7 ps against 60 ps on four ingress
+  registers (ingress/write_data[108] the worst), in r18's sign-off.
 - the top's static IR drop on VSS, 2.64% against 2.5%, at a clock delay
   stage near the north edge of the band, in the new outline (r17: 1.50%).
 - flat timing of r18 misses setup by 20.4 ps at SS in func, on the
