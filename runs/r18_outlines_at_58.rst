@@ -242,9 +242,16 @@ failed, on the clock pin slew at TT:
    fail slew/func/TT: 101.7 ps (at most 60), ingress/write_data[108]$_DFF_P_/CLK; 4 of 3186 pins over
 
 These four ingress registers were not looked into in this run, and the
-miss is listed too. The record check had not finished when this record
-was written. It compares the run with r17's row, from the old outline,
-and this run is not a candidate for the top's row.
+miss is listed too. The run ends in ``SIGNOFF FAIL baddeck_fec (not signed
+off): 24 passed; failed: ir, slack, clocks, electrical, levels, record``.
+Routing passed. The levels check found no run of the tile's own that had
+judged its GDS, since the tile's recorded run started after the top's and
+emptied the tile's folder. The record check compares the run with r17's
+row, from the old outline, and failed on the die, core and cell areas and
+on power, which it read as 50.75 mW in the workload at TT against r17's
+172.1 mW. That drop of more than two thirds is not explained by the
+outline and was not looked into; until it is, the top's power figure of
+r18 is not to be used.
 
 Not done in this run: a clean-checkout ``make signoff`` of the revision,
 the release runs, the integration notes' figures on the new layout, the

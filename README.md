@@ -93,6 +93,9 @@ Open, and listed in `signoff/pending`:
   and has to be rebuilt on the final tile.
 - the top's clock pin slew at TT, 101.7 ps against 60 ps on four ingress
   registers (ingress/write_data[108] the worst), in r18's sign-off.
+- the top's power in r18's sign-off reads 50.75 mW in the workload at TT
+  against r17's 172.1 mW, which the new outline does not explain; it was
+  not looked into, and the power row above stays r17's.
 - the top's static IR drop on VSS, 2.64% against 2.5%, at a clock delay
   stage near the north edge of the band, in the new outline (r17: 1.50%).
 - flat timing of r18 misses setup by 20.4 ps at SS in func, on the
