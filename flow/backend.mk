@@ -4,6 +4,8 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT = klayout -zz
 SIGNOFF_JOBS ?= 6
+# --release, --record or both for a release build
+SIGNOFF_FLAGS ?=
 BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
 MODES := func shift
 
@@ -143,9 +145,9 @@ $(TOP_OUT)/reports/hold_buffers_%.txt: $(TOP_OUT)/%.odb flow/check/hold_buffers.
 # sign-off of each level once it is built
 .PHONY: signoff-tile signoff-top
 signoff-tile: tile-final tile-final-views
-	$(SIGNOFF) run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TILE)
+	$(SIGNOFF) run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TILE)
 signoff-top: top-final top-final-views
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 
 # both levels, the top even when the tile fails
 signoff-run:

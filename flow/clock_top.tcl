@@ -331,34 +331,72 @@ proc split_mixed_nets {root} {
   }
 }
 
+foreach group [lrange $groups 1 end] {
+  split_mixed_nets $group_net($group)
+}
+
 # A leaf that reaches a sink far from its driver gives that sink a slow edge.
 # In run r12 one leaf ran 125 um to egress/m_axis_tlast, whose clock pin then
-# had a slew of 64 ps at TT. Each such sink gets a leaf buffer beside it.
+# had a slew of 64 ps at TT. Each such sink gets a leaf buffer beside it,
+# shared by the net's far sinks within reach of it. The check runs after the
+# split above, since a split leaf sits at the centre of its sinks. A leaf that
+# has to pass an sram is routed around it: in run r18 a split leaf east of
+# buffer 0 clocked four registers on its west side, 38 um away, at 101.7 ps
+# of slew at TT.
 set far_limit 40.0
+set near_reach 10.0
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc passes_sram {x0 y0 x1 y1} {
+  global sram_boxes
+  foreach box $sram_boxes {
+    lassign $box left bottom right top
+    if {min($x0, $x1) < $left && max($x0, $x1) > $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+      return 1
+    }
+  }
+  return 0
+}
 set far_sinks 0
+set near_buffers 0
 foreach group [lrange $groups 1 end] {
   foreach net [leaf_nets $group_net($group)] {
     lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set near {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
         continue
       }
       lassign [[$iterm getInst] getLocation] x y
-      if {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0 <= $far_limit} {
+      if {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0 <= $far_limit \
+        && ![passes_sram $x $y $driver_x $driver_y]} {
         continue
       }
-      set near_net [clock_stage near_$far_sinks [expr {$x / 1000.0}] [expr {$y / 1000.0 + 1.0}] $net]
+      set near_net ""
+      foreach item $near {
+        lassign $item near_x near_y candidate
+        if {(abs($x - $near_x) + abs($y - $near_y)) / 1000.0 <= $near_reach} {
+          set near_net $candidate
+          break
+        }
+      }
+      if {$near_net eq ""} {
+        set near_net [clock_stage near_$near_buffers [expr {$x / 1000.0}] [expr {$y / 1000.0 + 1.0}] $net]
+        lappend near [list $x $y $near_net]
+        incr near_buffers
+      }
       $iterm disconnect
       $iterm connect $near_net
       incr far_sinks
     }
   }
 }
-puts "clock: $far_sinks sinks more than $far_limit um from their leaf driver get a buffer of their own"
-
-foreach group [lrange $groups 1 end] {
-  split_mixed_nets $group_net($group)
-}
+puts "clock: $far_sinks sinks more than $far_limit um from their leaf driver or behind an sram get $near_buffers buffers of their own"
 
 # Arrivals come from global routes: estimated from placement on M5 alone,
 # leaves that the router takes to M6 and M7 moved by up to 60 ps.
@@ -567,7 +605,51 @@ set crossing_pins(stream) {}
 foreach name [port_registers s_axis_*] {
   lappend crossing_pins(stream) $name/CLK
 }
-foreach {kind extra} {centre 30.0 other 15.0 stream 15.0} {
+# A tile's view carries its own derate in every arc and one table for both
+# early and late use, so the parent's early derate leaves a tile's output about
+# 5% slower than flat timing finds it. In run r18 flat timing read 13.3 ps of
+# hold miss at FF from tile 9 into the centre's in_index, where the views read
+# 2.5 ps to spare. The top's flops that a tile output reaches through logic
+# alone are repaired here with a margin 25 ps wider.
+set crossing_pins(tile_outputs) {}
+set nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [string match exchange_out_* [[$iterm getMTerm] getName]]} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+}
+set seen {}
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {[dict exists $seen $net]} {
+    continue
+  }
+  dict set seen $net 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      lappend crossing_pins(tile_outputs) [$inst getName]/CLK
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+set crossing_pins(tile_outputs) [lsort -unique $crossing_pins(tile_outputs)]
+
+foreach {kind extra} {tile_outputs 25.0 centre 30.0 other 15.0 stream 15.0} {
   puts "clock: [llength $crossing_pins($kind)] flops ($kind), hold margin $extra ps wider"
   foreach name $crossing_pins($kind) {
     set pin [get_pins $name]

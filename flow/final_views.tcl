@@ -30,6 +30,23 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 write_timing_model -library_name ${design}_$role -cell_name $design $views/${design}_$role.lib
 
+# The model takes its input checks at a sharp edge and has no slew limit of
+# its own, so nothing held the nets into a tile to one. In run r18 a net of
+# 200 um reached tile 12's exchange_grant at 614 ps, which the top's views
+# read at no cost and flat timing at 100 ps more. Every input gets a limit,
+# which the parent's repair and sign-off then hold.
+set input_slew_limit 80.0
+set file [open $views/${design}_$role.lib]
+set text [read $file]
+close $file
+set count [regsub -all {(\n *)direction : input;} $text "\\1direction : input;\\1max_transition : $input_slew_limit;" text]
+if {!$count} {
+  error "views: no input pins in the model"
+}
+set file [open $views/${design}_$role.lib w]
+puts -nonewline $file $text
+close $file
+
 # clock insertion from the clk pin to the registers, which a parent's tree
 # allows for at this pin
 set late {}

@@ -64,6 +64,34 @@ foreach left [lrange $sram_edges 0 end-1] right [lrange $sram_edges 1 end] {
   }
 }
 
+# Every M5 strap above lies on a grid of a quarter pitch, and no VSS strap
+# of the regular set falls beside an sram's halo. In run r18 the rows at the
+# west end of the gap between buffers 0 and 1 were 8 um from VSS and read 2.64%
+# of drop. Each side of an sram that faces rows gets a VSS strap half a grid
+# step off that grid, just outside the halo.
+set quarter [expr {$top_strap_pitch / 4}]
+set clearance 0.5
+foreach edges $sram_edges {
+  lassign $edges sram_left sram_right
+  set west [expr {floor(($sram_left - $macro_halo - $clearance - $core_left - $quarter / 2) / $quarter)}]
+  set east [expr {ceil(($sram_right + $macro_halo + $clearance - $core_left - $quarter / 2) / $quarter)}]
+  foreach step [list $west $east] {
+    set offset [expr {$step * $quarter + $quarter / 2}]
+    set x [expr {$core_left + $offset}]
+    set blocked 0
+    foreach other $sram_edges {
+      if {$x > [lindex $other 0] - $macro_halo && $x < [lindex $other 1] + $macro_halo} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} {
+      add_pdn_stripe -grid core -layer M5 -nets VSS -width $top_strap_width -pitch $top_strap_pitch \
+        -offset $offset -number_of_straps 1
+      puts [format "pdn: VSS strap at x %.3f beside an sram" $x]
+    }
+  }
+}
+
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$top_strap_pitch / 2 - $m7_width}] \
   -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \

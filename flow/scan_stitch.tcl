@@ -5,7 +5,8 @@
 # in bands from scan_in[i] to scan_out[i] on the south edge.
 #
 # Top: chains 0 to 7 each take one eighth of the clk flops by x, then the four
-# chains of tile 2j and those of tile 2j + 1 in order, and end on scan_out[j].
+# chains of tile 2j and those of tile 2j + 1 in order, and end on the top flop
+# nearest scan_out[j].
 # Chain 8 takes the pclk flops. The first stage of a synchronizer is followed
 # by its second, so that it drives no other flop.
 
@@ -66,6 +67,26 @@ proc flops_fed_by {net} {
     }
   }
   return $flops
+}
+
+# a flop fed by a flop of the other clock, or that feeds one
+proc crosses_clock {flop} {
+  global clocks
+  set port [dict get $clocks $flop]
+  set source [source_of [[$flop findITerm D] getNet]]
+  if {$source ne "" && [dict exists $clocks $source] && [dict get $clocks $source] ne $port} {
+    return 1
+  }
+  set output [[$flop findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  foreach next [flops_fed_by $output] {
+    if {[dict exists $clocks $next] && [dict get $clocks $next] ne $port} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc port_net {name} {
@@ -271,16 +292,51 @@ if {$design eq $tile} {
   set segments [lmap item [lsort -real -decreasing -index 1 $delays] {lindex $item 0}]
   puts "scan: tile chains in the order $segments"
 
+  # Each chain then ends on the top flop nearest its scan_out pin, since a
+  # tile's last chain drove the port across the die. In run r18 the wire from
+  # tile 1 in the west column to scan_out[0] in the east half of the south
+  # edge took 339 ps, and the path missed by 7.2 ps.
+  set units [units_of [dict get $domains clk]]
+  set tails {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    set best ""
+    set best_distance 1e9
+    foreach unit $units {
+      set flop [lindex $unit 0]
+      if {[llength $unit] != 1 || ![string match SDFH* [[$flop getMaster] getName]] || $flop in $tails
+        || [string match exchange_centre/* [$flop getName]] || [crosses_clock $flop]} {
+        continue
+      }
+      lassign [location $flop] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $flop
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "scan: no top flop to end chain $chain"
+    }
+    lappend tails $best
+  }
+  foreach tail $tails {
+    set units [lsearch -all -inline -not -exact $units [list $tail]]
+  }
+
   set chain 0
-  foreach group [groups [units_of [dict get $domains clk]] 8] {
+  foreach group [groups $units 8] {
     set elements [serpentine $group]
     foreach number [list [expr {2 * $chain}] [expr {2 * $chain + 1}]] {
       foreach segment $segments {
         lappend elements [list [dict get $tiles $number] $segment]
       }
     }
+    lappend elements [lindex $tails $chain]
     stitch $chain $elements
-    puts "scan: chain $chain has [llength [join $group]] top flops and tiles [expr {2 * $chain}] and [expr {2 * $chain + 1}]"
+    puts "scan: chain $chain has [expr {[llength [join $group]] + 1}] top flops and tiles [expr {2 * $chain}] and [expr {2 * $chain + 1}], and ends on [[lindex $tails $chain] getName]"
     incr chain
   }
   stitch 8 [serpentine [units_of [dict get $domains pclk]]]
