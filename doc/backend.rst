@@ -196,7 +196,11 @@ The views of both levels are written the same way. The abstract LEF is
 written from the final database with every occupied layer obstructed. Each
 Liberty view is written in a session of its own with one corner loaded,
 because with several corners every view would get the slow clock-to-output. The SDC then leaves out the driving cell, which
-``write_timing_model`` would count into every arc.
+``write_timing_model`` would count into every arc. Each input pin of a view
+then gets a ``max_transition`` of 80 ps, because its checks are taken at a
+sharp edge and the model has no slew limit of its own. In run r18 a net of
+200 um reached tile 12's exchange_grant at 614 ps, which the views read at
+no cost and flat timing at about 100 ps more.
 
 Setup repair at the top is bounded to 100 iterations in each stage, because
 each iteration there takes seconds. The tile's repair is unbounded.

@@ -142,6 +142,7 @@ layer  use             width        pitch      connects to
 M1, M2 rails           0.018 um     row        each other and M5
 M5     straps          0.12 um      10.8 um    M6 (band, channels, strip)
 M5     SRAM gap straps 0.12 um      5.4 um     M6, VDD only, between the SRAMs
+M5     SRAM side strap 0.12 um      one a side M6, VSS only, beside each SRAM
 M5     tile pins       0.12 um      2.976 um   M6
 M5     SRAM straps     0.12 um      2.976 um   SRAM M4 pins and M6
 M6     straps          0.288 um     10.8 um    M5 and M7, over the whole die
@@ -171,7 +172,13 @@ rails in the gap between the first two SRAMs are fed from one side only
 and get VDD M5 straps at the midpoints of the regular set. The core grid
 leaves out the rail on the edge of an SRAM's halo, which feeds the row below
 the halo too, so that row stops at the SRAM's halo as the rows within it do
-(r11 read 3.6% on VSS at a cell there).
+(r11 read 3.6% on VSS at a cell there). Every M5 strap of the band lies on a
+grid of a quarter pitch (2.7 um), and no VSS strap of the regular set falls
+beside an SRAM's halo. In run r18 the rows at the west end of the gap between
+buffers 0 and 1 were 8 um from VSS and read 2.64% of drop. Each side of an
+SRAM that faces rows therefore gets one VSS strap half a grid step off the
+grid, just outside the halo, which puts every cell of the band within about
+3.4 um of a VSS strap.
 Bumps are 50 um apart for each rail, VSS offset by 25 um in x and y
 from VDD, with 16 um pads. The grid stage writes one feed point on every M9
 strap of the bump's rail under each pad, at the pad's centre, into
@@ -253,9 +260,15 @@ floorplan's geometry:
   one in front of each leaf.
 
 A sink more than 40 um from its leaf driver gets a leaf buffer of its own
-beside it, before the balance. In run r12 one leaf ran 125 um to
-egress/m_axis_tlast, whose clock pin had a slew of 64 ps at TT against the
-limit of 60 ps. pclk gets its own tree from the tree builder, since its 85
+beside it, before the balance, shared by the net's other far sinks within
+10 um of it. In run r12 one leaf ran 125 um to egress/m_axis_tlast, whose
+clock pin had a slew of 64 ps at TT against the limit of 60 ps. A sink on
+the other side of an SRAM from its driver counts as far too, because the
+wire has to go round the SRAM. In run r18 a leaf east of buffer 0 clocked
+four ingress registers on its west side, 38 um away, at 101.7 ps at TT. The
+check runs after the sinks of nets that also feed buffers have been moved
+to a leaf of their own at their centre, so that those leaves are checked as
+well. pclk gets its own tree from the tree builder, since its 85
 registers hang on the port otherwise and a slew repair buffers only some of
 them.
 
@@ -330,6 +343,15 @@ of them missed hold by up to 15 ps at FF once extracted, so at the tree
 stage a flop whose scan input comes from another group is repaired with a
 hold margin 15 ps wider, and 30 ps wider in the centre.
 
+The top's flops that a tile output reaches through logic alone, the
+centre's message and grant registers, are repaired at the tree stage with a
+margin 25 ps wider. A tile's view holds one table for each output arc, taken
+with the tile's own derates, and sign-off derates it once more, so the
+early arc at the top is about 5% slower than flat timing finds it. In run
+r18 flat timing read 13.3 ps of hold miss at FF from tile 9's out_index into
+the centre's in_index, where the views read 2.5 ps to spare (the views'
+arc from the tile's clk pin was 207.3 ps, the flat path 191.2 ps).
+
 The stream input registers are repaired at the tree stage with a margin
 15 ps wider as well, 40 ps in all. Their hold at FF depends on their own
 clock against the reference of the port delays. In r17 extraction took up
@@ -381,14 +403,17 @@ after global placement:
 * tile: four chains, each over a quarter of the flops by x, running up and
   down in 5 um bands, from scan_in[i] to scan_out[i];
 * top: chains 0 to 7 each over an eighth of the clk flops by x, then through
-  the four chains of tile 2j and of tile 2j + 1, to scan_out[j]; chain 8 over
-  the pclk flops.
+  the four chains of tile 2j and of tile 2j + 1, and last the top flop
+  nearest scan_out[j]; chain 8 over the pclk flops.
 
-The path from a tile's last chain to a scan_out port is timed in the
-functional mode at half a period, like every output. The tile's chains
-therefore go in order of their clock-to-output in the tile's model, the
-fastest last (in run r17 the order 3, 2, 0, 1, since the tile of r16 had
-chain 3 at 470 ps and chain 1 at 394 ps at SS).
+The path into a scan_out port is timed in the functional mode at half a
+period, like every output. The scan_out pins lie in the east half of the
+south edge, and in run r18 the wire from tile 1's last chain to scan_out[0]
+took 339 ps and missed by 7.2 ps. Each chain therefore ends on the top flop
+nearest its scan_out pin that lies outside the centre and in no
+synchronizer. The tile's chains still go in order of their clock-to-output
+in the tile's model, the fastest last (in run r17 the order 3, 2, 0, 1, since
+the tile of r16 had chain 3 at 470 ps and chain 1 at 394 ps at SS).
 
 A flop on a scan_in port is a port register, which must lie within 50 ps of
 the others, and the exchange centre is clocked 85 ps later. The scan inputs
