@@ -251,6 +251,23 @@ With the tiles and SRAMs left out, the check reads +2.7, +3.1 and +4.0 ps on
 r17's three stream inputs that had failed, as sign-off does, and its four
 sessions on r17 pass hold in both modes at SS and FF.
 
+Tile boundaries
+~~~~~~~~~~~~~~~
+
+On paths that cross a tile's pins the flat reading is the one that holds,
+and sign-off with the tiles' views reads two kinds of them optimistically.
+A view takes its input checks at a sharp edge, while flat timing sees the
+slew that reaches the tile's input buffer. In run r18 the net from
+exchange_centre/grant[12] reached tile 12 at 614 ps of slew, and flat
+timing read -20.4 ps of setup into its exchange_queue/count[3]. Every input
+of a view now carries an 80 ps slew limit, which the top's repair and
+sign-off hold. A view's output arcs are one table with the tile's own
+derates in them, so the early arc at the top comes out about 5% slower than
+the flat path. In r18 flat timing read -13.3 ps of hold at FF from tile 9
+into exchange_centre/in_index[39], where sign-off's reading left 2.5 ps.
+The top's flow repairs the flops that tile outputs reach with a hold margin
+25 ps wider at the tree stage.
+
 Clock skew
 ~~~~~~~~~~
 
