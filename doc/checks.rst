@@ -261,10 +261,11 @@ slew that reaches the tile's input buffer. In run r18 the net from
 exchange_centre/grant[12] reached tile 12 at 614 ps of slew, and flat
 timing read -20.4 ps of setup into its exchange_queue/count[3]. Every input
 of a view now carries an 80 ps slew limit, which the top's repair and
-sign-off hold. A view's output arcs are one table with the tile's own
-derates in them, so the early arc at the top comes out about 5% slower than
-the flat path. In r18 flat timing read -13.3 ps of hold at FF from tile 9
-into exchange_centre/in_index[39], where sign-off's reading left 2.5 ps.
+sign-off hold. A view's output arc is one table, which is slower than the
+tile's shortest path, so the early arc at the top comes out slower than the
+flat path (207.3 against 191.2 ps from tile 9's clk pin at FF). In r18 flat
+timing read -13.3 ps of hold at FF from tile 9 into
+exchange_centre/in_index[39], where sign-off's reading left 2.5 ps.
 The top's flow repairs the flops that tile outputs reach with a hold margin
 25 ps wider at the tree stage.
 

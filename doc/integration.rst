@@ -57,10 +57,10 @@ view, derated by 10% at SS and FF, and are estimates.
 A model's input checks are taken at a sharp edge, so every input pin of both
 levels' models carries a ``max_transition`` of 80 ps. The top's flow and
 sign-off hold the nets into the tiles to it, and the chip must drive the
-top's inputs within it. Each output arc is one table with the level's own
-derates in it, so a parent that derates the model again reads hold on the
-outputs about 5% optimistic, and needs that margin on paths out of the
-block.
+top's inputs within it. Each output arc is one table, slower than the
+level's shortest path to that output (in the tile at FF by about 16 ps), so
+a parent reads hold on the outputs optimistic by about that much and needs
+the margin on paths out of the block.
 
 Pins
 ----

@@ -605,12 +605,13 @@ set crossing_pins(stream) {}
 foreach name [port_registers s_axis_*] {
   lappend crossing_pins(stream) $name/CLK
 }
-# A tile's view carries its own derate in every arc and one table for both
-# early and late use, so the parent's early derate leaves a tile's output about
-# 5% slower than flat timing finds it. In run r18 flat timing read 13.3 ps of
-# hold miss at FF from tile 9 into the centre's in_index, where the views read
-# 2.5 ps to spare. The top's flops that a tile output reaches through logic
-# alone are repaired here with a margin 25 ps wider.
+# A tile's view has one table for each output arc, and write_timing_model
+# makes it slower than the tile's shortest path: at FF 219.3 ps from clk to
+# exchange_out_index[3] where the tile's own paths take 202.8 to 211.9 ps. In
+# run r18 flat timing read 13.3 ps of hold miss at FF from tile 9 into the
+# centre's in_index, where the views read 2.5 ps to spare. The top's flops
+# that a tile output reaches through logic alone are repaired here with a
+# margin 25 ps wider.
 set crossing_pins(tile_outputs) {}
 set nets {}
 foreach inst [$block getInsts] {
