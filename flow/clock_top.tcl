@@ -398,6 +398,14 @@ foreach group [lrange $groups 1 end] {
 }
 puts "clock: $far_sinks sinks more than $far_limit um from their leaf driver or behind an sram get $near_buffers buffers of their own"
 
+# A leaf that kept some sinks beside its new buffers feeds both, and the
+# balance below delays leaves only. In run r19 the near sinks of eight such
+# leaves got no delay stages, and 28 stream port registers came up to 82 ps
+# before the mean at SS. Those sinks get a leaf of their own as well.
+foreach group [lrange $groups 1 end] {
+  split_mixed_nets $group_net($group)
+}
+
 # Arrivals come from global routes: estimated from placement on M5 alone,
 # leaves that the router takes to M6 and M7 moved by up to 60 ps.
 set_global_routing_layer_adjustment [join $layers -] $routing_adjustment
