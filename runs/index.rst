@@ -31,6 +31,8 @@ r16 stand-back rule, top      baddeck_fec global route -115.8   -819.7    +5.8  
 r17 top, chain order, slew    baddeck_fec sign-off     +9.1     0.0       +2.6      0          7 / 0        6,939+2     545, 655   5,445 um2, 63.6% [1]_
 r18 outlines at 58%, tile     fec_tile    sign-off     +2.5     0.0       +10.7     0          0 / 0        3,960+47    242        5,906 um2, 64.1%
 r18 outlines at 58%, top      baddeck_fec final (flow) -5.9     -5.9      +0.1      0          0 / see rec. 7,637+9     547, 684   5,575 um2, 63.9% [1]_
+r19 clean rebuild, tile       fec_tile    sign-off     +2.5     0.0       +10.7     0          0 / 0        3,960+47    242        5,906 um2, 64.1%
+r19 clean rebuild, top        baddeck_fec sign-off     +26.8    0.0       +0.1      0          0 / 0        9,042+0     548, n/a   5,718 um2, 64.0% [1]_
 === ========================= =========== ============ ======== ========= ========= ========== ============ =========== ========== ====================
 
 Hold is the worst hold slack at FF. DRC gives the router's markers, then the
@@ -51,7 +53,10 @@ signoff`` from a clean checkout, which repeated r09's tile and r14's top
 (runs/r16_r17_standback_rule.rst). r18 sizes both outlines again at 58%
 (runs/r18_outlines_at_58.rst); its tile's clock column is the mean from the
 tile's slow view, its top is a first pass on the tile's second pass, and
-its slack is the flow's final timing. "not kept" marks a figure whose log was
+its slack is the flow's final timing. r19 is one ``make signoff`` from a
+clean checkout with the fixes of r18's misses (runs/r19_release_1_1.rst);
+its tile repeats r18's, and its top fails only the port register skew.
+"not kept" marks a figure whose log was
 overwritten by a later run.
 
 .. [1] Top utilization counts the sixteen tiles and three SRAMs as macros.

@@ -10,25 +10,25 @@ It is built for ASAP7 at 1.0 GHz.
 
 ![plan view of the top level](runs/top_plan.png)
 
-The top's final layout (run r17), cells coloured by the module that they
+The top's final layout (run r19), cells coloured by the module that they
 belong to: the 4 x 4 tiles, the three SRAMs in the north band with the
 stream logic around them, and the exchange on the central cross of
 channels. The routed signal metal of the top is in
 [runs/top_routed.png](runs/top_routed.png) and that of the tile in
-[runs/tile_routed.png](runs/tile_routed.png).
+[runs/tile_routed.png](runs/tile_routed.png), both from run r19.
 
-This revision is not signed off. It adds the stand-back rule, which closes
-the faults R14 and R15 of the design review, and run r18 laid both levels
-out again in outlines sized at 58% for it: a tile of 128.952 x 75.330 um
-and a die of 564.948 x 470.880 um, with the pin order unchanged. The tile
-ends in `SIGNOFF PASS fec_tile` in run r18. The top of r18 is a first pass
-on the new die, built on the tile's second pass, and does not close: its
-sign-off misses setup by 7.2 ps at SS on one scan output path and the
-static drop on VSS (2.64% against 2.5%), and flat
-timing of the hierarchy misses setup on the exchange grant into the tiles
-and hold on the exchange request into the centre. Release 1.0 (commit f6c8bbb, run r15), the
-design before the stand-back rule, is signed off at both levels (see
-*Release*).
+This revision is not signed off, and release 1.1 is not made. It adds the
+stand-back rule, which closes the faults R14 and R15 of the design review,
+in outlines sized at 58% for it: a tile of 128.952 x 75.330 um and a die of
+564.948 x 470.880 um, with the pin order unchanged. Run r19 built it with
+one `make signoff` from a clean checkout of commit 72c47dd. The tile ends
+in `SIGNOFF PASS fec_tile` and passes its release run. The top passes every
+sign-off check but one: the skew of its port registers is 82.1 ps at SS
+against 50 ps, because the clock tree stage left the near sinks of eight
+leaves without delay stages. The flow is fixed (commit 6e38c6d) and the top
+has to be rebuilt from its clock tree stage. Release 1.0 (commit f6c8bbb,
+run r15), the design before the stand-back rule, is signed off at both
+levels (see *Release*).
 
 ## Targets and results
 
@@ -37,25 +37,25 @@ design before the stand-back rule, is signed off at both levels (see
 | information throughput | at least 106.25 Gb/s | 111.53 Gb/s (K = 28,441 bits each 255 cycles), RTL and final netlist | workload-figures on the RTL (e264566) and on the final netlists of r16 and r17 (abe1c49); bench in sign-off r17 |
 | latency, last word in to first word out | at most 280 cycles, the same for every frame | 261 cycles, spread 0 | as above |
 | exchange latency without contention | at most 3 cycles | 3 cycles over the workload's 470 uncontended messages; 4 to 5 cycles for the 40 contended | workload-figures as above |
-| core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C; hold at FF | setup +2.5 ps at SS, hold +10.7 ps at FF | sign-off r18 |
-| core clock, top | 1.0 GHz at SS; hold at FF | **missed:** setup -7.2 ps at SS on one path, tile 1's last scan chain into scan_out[0]; every other setup and hold check met | sign-off r18 (the top one pass behind the tile) |
+| core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C; hold at FF | setup +2.5 ps at SS, hold +10.7 ps at FF | sign-off r19 (the tile of r18, repeated exactly) |
+| core clock, top | 1.0 GHz at SS; hold at FF | setup +26.8 ps at SS; hold +24.2, +14.1 and +0.1 ps at SS, TT and FF | sign-off r19, 72c47dd |
 | tile size | about 24,000 cells | 40,376 cells at CHIEN_P = 24 | r16 synthesis, RTL of a3cbf44 |
-| top own size | about 16,000 cells | 28,027 cells | r17 synthesis |
+| top own size | about 16,000 cells | 28,027 cells | r19 synthesis |
 | tile utilization | 58% | 58.0% floorplan, 59.3% placed, in the outline sized again for the stand-back netlist | r18 |
 | die | 1.2:1, long edge north | 564.9 x 470.9 um, 1.200 (tile 128.952 x 75.330 um) | r18 |
 | channels between tiles | at most 12 um | 11.88 um (columns), 11.07 um (rows) | r18 |
 | SLVT share | at most 25% of cells | 2.1% tile, 2.9% top (final) | tile-final-check and top-final-check on r16 and r17 |
-| static IR drop | 3% in all, 0.5% tile and 2.5% top | tile within its limit (sign-off r18 passes); **top missed:** 2.64% on VSS near the north edge of the band (r17: 1.50%) | sign-off r18 |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 19 (28 and 17 in the release run, where the extra bench cases do not count), top 29 and 16 | sign-off r16, its release run, r17 |
-| coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off r16, r17 |
+| static IR drop | 3% in all, 0.5% tile and 2.5% top | tile within its limit; top 1.38% on VSS and 0.95% on VDD (r18: 2.64% on VSS) | sign-off r19 |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 19 (28 and 17 in the release run, where the extra bench cases do not count), top 29 and 16 | sign-off r16 and its release run, r19 |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off r16, r19 |
 | scan chains | every chain shifts | tile 4 chains, top 9 chains (up to 10,291 flops), intact | scan-tile and scan-top on r16 and r17 |
-| data slew | at most 320 ps (Liberty) | met at every pin (r17 had one pin at 321.5 ps) | sign-off r18 |
-| DRC | no class of error beyond a stock block's | met at both levels | sign-off r16, r17 |
+| data slew | at most 320 ps (Liberty), 80 ps at a view's input | top 314 ps at SS; 66.9 ps at TT at the tiles' inputs | sign-off r19 |
+| DRC | no class of error beyond a stock block's | met at both levels | sign-off r19 |
 | four-state simulation | no control output unknown after reset | none unknown (RTL) | xprop, e264566 |
-| port register skew | at most 50 ps | top 45.2 ps at SS, 34.9 ps at TT, 37.0 ps at FF; tile 31.9 ps | sign-off r16, r17 |
-| clock pin slew | at most 60 ps at TT | tile within the limit (sign-off r18 passes); **top missed:** 101.7 ps on four ingress registers (r17: 36.1 ps) | sign-off r18 |
+| port register skew | at most 50 ps | **top missed:** 82.1 ps at SS and 59.9 ps at TT (47.3 ps at FF) on 28 stream port registers; tile within the limit | sign-off r19 |
+| clock pin slew | at most 60 ps at TT | top 52.3 ps (r18: 101.7 ps); tile within the limit | sign-off r19 |
 | clock skew, flat | at most 100 ps at SS and FF (project bar, with the centre's 85 ps lead and the SRAMs' 40 ps lag taken off, scaled by 0.65 at FF) | 81.9 ps at SS, 72.9 ps at FF; flat **setup -20.4 ps** at SS (func, exchange grant into tile 12) and **hold -13.3 ps** at FF (both modes, tile 9 into the centre) | flat-timing on r18 |
-| power | reported | 172.1 mW at TT in the workload (SRAMs estimated) | sign-off r17 |
+| power | reported | 173.9 mW at TT in the workload (SRAMs estimated) | sign-off r19 |
 
 The run records are in [runs/](runs/index.rst), and the project's own checks
 in doc/checks.rst.
@@ -84,30 +84,34 @@ and repeated the slew repair at global route (runs/r18_outlines_at_58.rst).
 The flat check now takes its port reference from the top's own registers,
 as sign-off does, and holds the clock skew to 100 ps at FF too.
 
+Run r19 then fixed what r18's top had missed (runs/r19_release_1_1.rst):
+VSS straps beside the SRAMs for the static drop, clock leaves checked for
+sinks behind an SRAM, each top scan chain ending on the flop nearest its
+scan_out pin, an 80 ps input slew limit in the views, and a wider hold
+margin on the top's flops that tile outputs reach, for the two flat misses
+on the exchange. The power drop of r18 came from the order of its two
+sign-off runs, not from the layout: the top had found no tile run and
+counted each tile at nothing. One `make signoff` of 72c47dd from a clean
+checkout rebuilt both levels.
+
 Open, and listed in `signoff/pending`:
 
-- the top's sign-off of r18 misses setup by 7.2 ps at SS on the path from
-  tile 1's last scan chain into scan_out[0], which crosses from the west
-  column to the east half of the south edge. The top was built on the
-  tile's second pass and before the repeated slew repair at global route,
-  and has to be rebuilt on the final tile.
-- the top's clock pin slew at TT, 101.7 ps against 60 ps on four ingress
-  registers (ingress/write_data[108] the worst), in r18's sign-off.
-- the top's power in r18's sign-off reads 50.75 mW in the workload at TT
-  against r17's 172.1 mW, which the new outline does not explain; it was
-  not looked into, and the power row above stays r17's.
-- the top's static IR drop on VSS, 2.64% against 2.5%, at a clock delay
-  stage near the north edge of the band, in the new outline (r17: 1.50%).
-- flat timing of r18 misses setup by 20.4 ps at SS in func, on the
-  exchange grant from the centre into tile 12's exchange queue (9
-  endpoints), and hold by 13.3 ps at FF on the exchange request from tile
-  9 into the centre (3 endpoints). Its clock skew is 81.9 ps at SS and
-  72.9 ps at FF, within the bar, and the stream inputs meet hold.
+- the top's port register skew in r19's sign-off, 82.1 ps at SS and
+  59.9 ps at TT against 50 ps, on 28 stream port registers
+  (ingress/in_flag[50] the earliest, 465.6 ps against a mean of 547.7 ps).
+  The clock tree stage gave eight leaves near buffers for their far sinks,
+  which left those leaves feeding both sinks and a buffer, and the
+  balance, which delays leaves only, gave their other sinks no delay
+  stages. Commit 6e38c6d splits such leaves; the top has to be rebuilt
+  from its clock tree stage.
 
 Also not yet done:
 
+- release 1.1: the top's record and release runs on a layout that passes,
+  the project's layout checks on it, and the integration notes' figures.
+  The tile's release run on r19 passes.
 - the ECO stage's hold buffers (`ECO_HOLD=1`) have not been seen to finish
-  at the top, and r17 needs none (back-end document, section ECO).
+  at the top, and r19 needs none (back-end document, section ECO).
 - at a release run the tile's extra testbench cases do not count, and
   control mutants of commit_control that only those cases reach survive
   there (17 of 20 caught, against a bar of 14).
@@ -115,9 +119,7 @@ Also not yet done:
   reasons are in the specification's section on the choice of CHIEN_P and
   in run r01.
 - the integration notes give the figures of release 1.0 (runs r09 and
-  r14), and r16 to r18 have not been characterized for them.
-- no clean-checkout `make signoff` of this revision has been run, and no
-  release run of its top.
+  r14), and r16 to r19 have not been characterized for them.
 - a second clean build of release 1.0 on another machine of the same kind
   passed both sign-offs but missed hold in flat timing by 5.0 ps at FF
   (s_axis_tuser[2] into ingress/in_flag[2]) where r15 read +0.5 ps. That
@@ -143,7 +145,15 @@ specification, with `signoff/pending` empty. Open in it: the two faults of
 the decoding rule from the second review round (design review R14 and R15),
 which leave some bits wrong after a crossing of two commits (in the
 reference model, 31 bits in 27 of 600 random frames of 40 errors, and none
-in the workload's frames). This revision closes them and is not a release.
+in the workload's frames). Commit f6c8bbb still builds release 1.0. A
+second clean `make signoff` of it on another machine of the same kind gave
+`SIGNOFF PASS` at both levels, as r15 did, and repeated r15's tile exactly,
+but flat timing missed hold there by 5.0 ps at FF (r15: +0.5 ps).
+
+Release 1.1 is to be the stand-back revision in the outlines sized at 58%
+(commit and run still to come). Run r19, on commit 72c47dd, signed off the
+tile, whose release run passes, and left the top one check short (see
+above). This revision is not a release.
 
 ## Use
 
