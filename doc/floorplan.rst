@@ -268,7 +268,10 @@ wire has to go round the SRAM. In run r18 a leaf east of buffer 0 clocked
 four ingress registers on its west side, 38 um away, at 101.7 ps at TT. The
 check runs after the sinks of nets that also feed buffers have been moved
 to a leaf of their own at their centre, so that those leaves are checked as
-well. pclk gets its own tree from the tree builder, since its 85
+well, and the split runs once more after it. A leaf that keeps some sinks
+beside its new near buffer feeds both, and the balance delays leaves only:
+in run r19 the sinks that stayed on eight such leaves got no delay stages,
+and 28 stream port registers came up to 82 ps before the mean at SS. pclk gets its own tree from the tree builder, since its 85
 registers hang on the port otherwise and a slew repair buffers only some of
 them.
 
