@@ -12,10 +12,10 @@ rebuilt both levels with the stand-back rule, which changes no port, clock
 or supply. Run r18 then sized both outlines again for its larger tile: the
 macro of this revision is 564.948 x 470.880 um and its tile 128.952 x
 75.330 um, with every pin in the same order, on the same edge and layer,
-and the pin files regenerated for the new edges. The figures of these notes
-(insertion, port arcs, power split, scan chain lengths, outline) have not
-been taken on r18, and the views that ``make handoff`` builds now come from
-its layouts.
+and the pin files regenerated for the new edges. Run r19 rebuilt both levels in
+these outlines. The figures of these notes (insertion, port arcs, power
+split, scan chain lengths, outline) have not been taken on r18 or r19, and
+the views that ``make handoff`` builds now come from their layouts.
 
 Views
 -----
@@ -292,9 +292,8 @@ faults of the decoding rule from the second review round (design review R14
 and R15).
 
 The current revision closes them with the stand-back rule and is not signed
-off. Its open items, each listed in ``signoff/pending``, are the tile's
-utilization (61.6% placed against 58%, in the frozen outline), one pin of
-the top 1.5 ps over the slew limit, and in flat timing a clock skew of
-103.7 ps against the project's bar of 100 ps and a hold miss of 1.6 ps at
-FF on three stream input registers (run r17). The chip should integrate
-release 1.0 until they are closed.
+off. In run r19, one ``make signoff`` from a clean checkout, the tile signs
+off and passes its release run, and the top passes every check but the
+skew of its port registers (82.1 ps at SS against 50 ps), listed in
+``signoff/pending``. The chip should integrate release 1.0 until the
+top is rebuilt and released.
