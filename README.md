@@ -174,7 +174,10 @@ builds both levels through placement, `make checks` runs the project's own
 checks on the final layout and the RTL (`make checks-bad` shows each refusing
 a damaged input), and `make signoff` rebuilds every level to GDS, runs
 sign-off on each level and both sets of checks (the tile's sign-off and the
-checks of the RTL beside the top's flow). A stage reruns only when the
+checks of the RTL beside the top's flow). `SIGNOFF_FLAGS=--record` makes
+its sign-off runs write runs/signoff.csv; the release runs
+(`signoff run signoff/<level>.toml --release`) come after a recorded run,
+since the command refuses both flags in one run. A stage reruns only when the
 content of its inputs changes, and each stage runs at the thread count of
 the recorded runs (back-end document), so that a rebuild repeats them. `build/` may be a link to
 a cache folder. `make handoff` collects the hand-off views of both levels
