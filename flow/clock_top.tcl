@@ -619,13 +619,16 @@ foreach name [port_registers s_axis_*] {
 # run r18 flat timing read 13.3 ps of hold miss at FF from tile 9 into the
 # centre's in_index, where the views read 2.5 ps to spare. The top's flops
 # that a tile output reaches through logic alone are repaired here with a
-# margin 25 ps wider.
+# margin 25 ps wider. Since run r19 a chain's last tile feeds the top flop
+# that ends the chain, and flat timing read 4.7 ps of hold miss at FF there,
+# so the tiles' scan outputs count too.
 set crossing_pins(tile_outputs) {}
 set nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tile} {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [string match exchange_out_* [[$iterm getMTerm] getName]]} {
+      set name [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ([string match exchange_out_* $name] || [string match scan_out* $name])} {
         lappend nets [$iterm getNet]
       }
     }
