@@ -32,7 +32,7 @@ r17 top, chain order, slew    baddeck_fec sign-off     +9.1     0.0       +2.6  
 r18 outlines at 58%, tile     fec_tile    sign-off     +2.5     0.0       +10.7     0          0 / 0        3,960+47    242        5,906 um2, 64.1%
 r18 outlines at 58%, top      baddeck_fec final (flow) -5.9     -5.9      +0.1      0          0 / see rec. 7,637+9     547, 684   5,575 um2, 63.9% [1]_
 r19 clean rebuild, tile       fec_tile    sign-off     +2.5     0.0       +10.7     0          0 / 0        3,960+47    242        5,906 um2, 64.1%
-r19 clean rebuild, top        baddeck_fec sign-off     +26.8    0.0       +0.1      0          0 / 0        9,042+0     548, n/a   5,718 um2, 64.0% [1]_
+r19 clean rebuild, top        baddeck_fec sign-off     +26.8    0.0       +0.1      0          0 / 0        9,042+0     548, 682   5,718 um2, 64.0% [1]_
 === ========================= =========== ============ ======== ========= ========= ========== ============ =========== ========== ====================
 
 Hold is the worst hold slack at FF. DRC gives the router's markers, then the

@@ -203,6 +203,35 @@ released.
 The record check wrote the top's figures into the run's own copy of
 runs/signoff.csv. They are not committed, because the run did not pass.
 
-Not done in this run: the project's layout checks on this layout (the
-make runs them after the top's sign-off; see the runs index for what
-finished), the top's release run, and the integration notes' figures.
+Checks
+------
+
+The make's layout checks after the top's sign-off: the design checks pass
+at both levels (SLVT 2.1% in the tile, 0.3% at the top), and the scan shift
+simulation passes through all 4 chains of the tile and all 9 of the top
+(chains 0 to 7 of 10,291 or 10,292 flops, 387 or 388 of them the top's).
+Flat timing in func:
+
+.. code-block:: text
+
+   func_SS: setup worst slack (ps)       2.5   >= 0     pass
+   func_SS: hold worst slack (ps)       24.2   >= 0     pass
+   func_SS: clk skew (ps)              151.5   <= 100.0 FAIL
+   func_FF: setup worst slack (ps)     207.2   >= 0     pass
+   func_FF: hold worst slack (ps)       -4.7   >= 0     FAIL
+   func_FF: clk skew (ps)              113.1   <= 100.0 FAIL
+
+The exchange grant into tile 12 and the message paths from tile 9 into the
+centre, r18's two misses, now meet setup and hold; the worst setup path is
+inside tile 10 (its own +2.5 ps). The clock skew comes from the early port
+registers above (insertion 471.6 ps at the earliest sink against 681.5 ps
+at the latest, at SS). The hold miss is one path at FF from tile 15's
+exchange_queue/entry_round[20] on its last scan chain into
+register_file/failed_terms[71], the top flop that now ends chain 7: the
+tree stage's wider hold margin covered only the tiles' exchange outputs,
+and now covers their scan outputs as well. The shift sessions and the
+workload figures on the netlists had not finished when these records were
+written.
+
+Not done in this run: the top's release run, and the integration notes'
+figures.

@@ -44,17 +44,17 @@ levels (see *Release*).
 | tile utilization | 58% | 58.0% floorplan, 59.3% placed, in the outline sized again for the stand-back netlist | r18 |
 | die | 1.2:1, long edge north | 564.9 x 470.9 um, 1.200 (tile 128.952 x 75.330 um) | r18 |
 | channels between tiles | at most 12 um | 11.88 um (columns), 11.07 um (rows) | r18 |
-| SLVT share | at most 25% of cells | 2.1% tile, 2.9% top (final) | tile-final-check and top-final-check on r16 and r17 |
+| SLVT share | at most 25% of cells | 2.1% tile, 0.3% top (final) | tile-final-check and top-final-check on r19 |
 | static IR drop | 3% in all, 0.5% tile and 2.5% top | tile within its limit; top 1.38% on VSS and 0.95% on VDD (r18: 2.64% on VSS) | sign-off r19 |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 19 (28 and 17 in the release run, where the extra bench cases do not count), top 29 and 16 | sign-off r16 and its release run, r19 |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off r16, r19 |
-| scan chains | every chain shifts | tile 4 chains, top 9 chains (up to 10,291 flops), intact | scan-tile and scan-top on r16 and r17 |
+| scan chains | every chain shifts | tile 4 chains, top 9 chains (up to 10,292 flops), intact | scan-tile and scan-top on r19 |
 | data slew | at most 320 ps (Liberty), 80 ps at a view's input | top 314 ps at SS; 66.9 ps at TT at the tiles' inputs | sign-off r19 |
 | DRC | no class of error beyond a stock block's | met at both levels | sign-off r19 |
 | four-state simulation | no control output unknown after reset | none unknown (RTL) | xprop, e264566 |
 | port register skew | at most 50 ps | **top missed:** 82.1 ps at SS and 59.9 ps at TT (47.3 ps at FF) on 28 stream port registers; tile within the limit | sign-off r19 |
 | clock pin slew | at most 60 ps at TT | top 52.3 ps (r18: 101.7 ps); tile within the limit | sign-off r19 |
-| clock skew, flat | at most 100 ps at SS and FF (project bar, with the centre's 85 ps lead and the SRAMs' 40 ps lag taken off, scaled by 0.65 at FF) | 81.9 ps at SS, 72.9 ps at FF; flat **setup -20.4 ps** at SS (func, exchange grant into tile 12) and **hold -13.3 ps** at FF (both modes, tile 9 into the centre) | flat-timing on r18 |
+| clock skew, flat | at most 100 ps at SS and FF (project bar, with the centre's 85 ps lead and the SRAMs' 40 ps lag taken off, scaled by 0.65 at FF) | **missed:** 151.5 ps at SS and 113.1 ps at FF, from the same early port registers; flat setup +2.5 ps at SS and hold +24.2 ps at SS, but **hold -4.7 ps** at FF on one scan path into a chain's last flop (func) | flat-timing on r19 (func; the shift sessions did not finish before this landing) |
 | power | reported | 173.9 mW at TT in the workload (SRAMs estimated) | sign-off r19 |
 
 The run records are in [runs/](runs/index.rst), and the project's own checks
@@ -104,6 +104,11 @@ Open, and listed in `signoff/pending`:
   balance, which delays leaves only, gave their other sinks no delay
   stages. Commit 6e38c6d splits such leaves; the top has to be rebuilt
   from its clock tree stage.
+- flat timing of r19 in func: the clock skew, 151.5 ps at SS and 113.1 ps
+  at FF, from the same early registers, and hold at FF, -4.7 ps on one
+  path from tile 15's last scan chain into the top flop that now ends
+  chain 7. The tree stage's wider hold margin now covers the tiles' scan
+  outputs too. The exchange paths that r18 missed now meet setup and hold.
 
 Also not yet done:
 
