@@ -25,8 +25,10 @@ one `make signoff` from a clean checkout of commit 72c47dd. The tile ends
 in `SIGNOFF PASS fec_tile` and passes its release run. The top passes every
 sign-off check but one: the skew of its port registers is 82.1 ps at SS
 against 50 ps, because the clock tree stage left the near sinks of eight
-leaves without delay stages. The flow is fixed (commit 6e38c6d) and the top
-has to be rebuilt from its clock tree stage. Release 1.0 (commit f6c8bbb,
+leaves without delay stages. Flat timing misses its clock skew bar from
+the same cause, and hold by 4.7 ps at FF on one scan path. The flow is
+fixed for both (commits 6e38c6d and 9620ea7), and the top has to be
+rebuilt from its clock tree stage. Release 1.0 (commit f6c8bbb,
 run r15), the design before the stand-back rule, is signed off at both
 levels (see *Release*).
 
