@@ -619,16 +619,15 @@ foreach name [port_registers s_axis_*] {
 # run r18 flat timing read 13.3 ps of hold miss at FF from tile 9 into the
 # centre's in_index, where the views read 2.5 ps to spare. The top's flops
 # that a tile output reaches through logic alone are repaired here with a
-# margin 25 ps wider. Since run r19 a chain's last tile feeds the top flop
-# that ends the chain, and flat timing read 4.7 ps of hold miss at FF there,
-# so the tiles' scan outputs count too.
+# margin 25 ps wider. The error is the same at every output, so every
+# output counts: in run r20 flat timing read 7.1 ps of hold miss at FF from
+# tile 15's failed_count into register_file, whose flops had no wider margin.
 set crossing_pins(tile_outputs) {}
 set nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tile} {
     foreach iterm [$inst getITerms] {
-      set name [[$iterm getMTerm] getName]
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ([string match exchange_out_* $name] || [string match scan_out* $name])} {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         lappend nets [$iterm getNet]
       }
     }
@@ -661,15 +660,25 @@ while {[llength $nets]} {
 }
 set crossing_pins(tile_outputs) [lsort -unique $crossing_pins(tile_outputs)]
 
+# A flop of several kinds takes the widest margin. In run r20 the flops that
+# end the chains, fed by a tile's scan output, took the 15 ps of the scan
+# paths between groups in place of 25 ps, and flat timing read 1.4 ps of
+# hold miss at FF there.
+set extra_of {}
 foreach {kind extra} {tile_outputs 25.0 centre 30.0 other 15.0 stream 15.0} {
   puts "clock: [llength $crossing_pins($kind)] flops ($kind), hold margin $extra ps wider"
   foreach name $crossing_pins($kind) {
-    set pin [get_pins $name]
-    if {[llength $pin] != 1} {
-      error "clock: no pin $name"
+    if {![dict exists $extra_of $name] || [dict get $extra_of $name] < $extra} {
+      dict set extra_of $name $extra
     }
-    set_clock_uncertainty -hold [expr {10.0 + $extra}] $pin
   }
+}
+dict for {name extra} $extra_of {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    error "clock: no pin $name"
+  }
+  set_clock_uncertainty -hold [expr {10.0 + $extra}] $pin
 }
 
 # The repairs from here on leave the nets of both trees alone, so that the
