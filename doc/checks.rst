@@ -266,8 +266,8 @@ tile's shortest path, so the early arc at the top comes out slower than the
 flat path (207.3 against 191.2 ps from tile 9's clk pin at FF). In r18 flat
 timing read -13.3 ps of hold at FF from tile 9 into
 exchange_centre/in_index[39], where sign-off's reading left 2.5 ps.
-The top's flow repairs the flops that tile outputs reach with a hold margin
-25 ps wider at the tree stage.
+The top's flow repairs every flop that a tile output reaches with a hold
+margin 25 ps wider at the tree stage (floorplan document, section Clocking).
 
 Clock skew
 ~~~~~~~~~~

@@ -346,15 +346,20 @@ of them missed hold by up to 15 ps at FF once extracted, so at the tree
 stage a flop whose scan input comes from another group is repaired with a
 hold margin 15 ps wider, and 30 ps wider in the centre.
 
-The top's flops that a tile output reaches through logic alone, the
-centre's message and grant registers, are repaired at the tree stage with a
-margin 25 ps wider. A tile's view holds one table for each output arc, and
+The top's flops that a tile output reaches through logic alone (the
+centre's message registers, the egress registers that take the flip bits,
+register_file's failure terms and the flops that end the scan chains) are
+repaired at the tree stage with a margin 25 ps wider. A flop of several of
+these kinds takes the widest of its margins. A tile's view holds one table
+for each output arc, and
 ``write_timing_model`` makes it slower than the tile's shortest path (at FF,
 219.3 ps from clk to exchange_out_index[3] at 6 fF, where the tile's own
 paths take 202.8 to 211.9 ps at 10 fF). In run r18 flat timing read 13.3 ps
 of hold miss at FF from tile 9's out_index into the centre's in_index,
 where the views read 2.5 ps to spare (207.3 ps from the tile's clk pin with
-sign-off's early derate, against 191.2 ps flat).
+sign-off's early derate, against 191.2 ps flat). Run r20 gave the margin to
+the exchange and scan outputs only, and flat timing read 7.1 ps of hold
+miss at FF from tile 15's failed_count into register_file.
 
 The stream input registers are repaired at the tree stage with a margin
 15 ps wider as well, 40 ps in all. Their hold at FF depends on their own

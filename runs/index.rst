@@ -33,6 +33,8 @@ r18 outlines at 58%, tile     fec_tile    sign-off     +2.5     0.0       +10.7 
 r18 outlines at 58%, top      baddeck_fec final (flow) -5.9     -5.9      +0.1      0          0 / see rec. 7,637+9     547, 684   5,575 um2, 63.9% [1]_
 r19 clean rebuild, tile       fec_tile    sign-off     +2.5     0.0       +10.7     0          0 / 0        3,960+47    242        5,906 um2, 64.1%
 r19 clean rebuild, top        baddeck_fec sign-off     +26.8    0.0       +0.1      0          0 / 0        9,042+0     548, 682   5,718 um2, 64.0% [1]_
+r20 clean rebuild, tile       fec_tile    sign-off     +2.5     0.0       +10.7     0          0 / 0        3,960+47    242        5,906 um2, 64.1%
+r20 clean rebuild, top        baddeck_fec sign-off     +31.0    0.0       +0.6      0          0 / 0        8,315+22    546, 701   5,656 um2, 64.0% [1]_
 === ========================= =========== ============ ======== ========= ========= ========== ============ =========== ========== ====================
 
 Hold is the worst hold slack at FF. DRC gives the router's markers, then the
@@ -56,6 +58,9 @@ tile's slow view, its top is a first pass on the tile's second pass, and
 its slack is the flow's final timing. r19 is one ``make signoff`` from a
 clean checkout with the fixes of r18's misses (runs/r19_release_1_1.rst);
 its tile repeats r18's, and its top fails only the port register skew.
+r20 is one ``make signoff`` from a clean checkout with the clock leaves
+split again (runs/r20_release_1_1_second.rst); both levels sign off, and
+flat timing misses hold at FF by 7.1 ps.
 "not kept" marks a figure whose log was
 overwritten by a later run.
 

@@ -10,25 +10,25 @@ It is built for ASAP7 at 1.0 GHz.
 
 ![plan view of the top level](runs/top_plan.png)
 
-The top's final layout (run r19), cells coloured by the module that they
+The top's final layout (run r20), cells coloured by the module that they
 belong to: the 4 x 4 tiles, the three SRAMs in the north band with the
 stream logic around them, and the exchange on the central cross of
 channels. The routed signal metal of the top is in
 [runs/top_routed.png](runs/top_routed.png) and that of the tile in
-[runs/tile_routed.png](runs/tile_routed.png), both from run r19.
+[runs/tile_routed.png](runs/tile_routed.png), both from run r20.
 
 This revision is not signed off, and release 1.1 is not made. It adds the
 stand-back rule, which closes the faults R14 and R15 of the design review,
 in outlines sized at 58% for it: a tile of 128.952 x 75.330 um and a die of
-564.948 x 470.880 um, with the pin order unchanged. Run r19 built it with
-one `make signoff` from a clean checkout of commit 72c47dd. The tile ends
-in `SIGNOFF PASS fec_tile` and passes its release run. The top passes every
-sign-off check but one: the skew of its port registers is 82.1 ps at SS
-against 50 ps, because the clock tree stage left the near sinks of eight
-leaves without delay stages. Flat timing misses its clock skew bar from
-the same cause, and hold by 4.7 ps at FF on one scan path. The flow is
-fixed for both (commits 6e38c6d and 9620ea7), and the top has to be
-rebuilt from its clock tree stage. Release 1.0 (commit f6c8bbb,
+564.948 x 470.880 um, with the pin order unchanged. Run r20 built it with
+one `make signoff` from a clean checkout of commit 03364b3. The tile ends
+in `SIGNOFF PASS fec_tile` and passes its release run, and the top ends in
+`SIGNOFF PASS baddeck_fec`, its port registers now within 38.5 ps at SS.
+Flat timing meets its clock skew bar at SS and FF now, but misses hold at
+FF by 7.1 ps on four paths from tile 15 into register_file, whose flops had
+none of the tree stage's margin for the tiles' output arcs. Commit 9f30f6d
+gives that margin to every flop that a tile output reaches, and the top
+has to be rebuilt from its clock tree stage. Release 1.0 (commit f6c8bbb,
 run r15), the design before the stand-back rule, is signed off at both
 levels (see *Release*).
 
@@ -36,28 +36,28 @@ levels (see *Release*).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| information throughput | at least 106.25 Gb/s | 111.53 Gb/s (K = 28,441 bits each 255 cycles), RTL and final netlist | workload-figures on the RTL (e264566) and on the final netlists of r16 and r17 (abe1c49); bench in sign-off r17 |
+| information throughput | at least 106.25 Gb/s | 111.53 Gb/s (K = 28,441 bits each 255 cycles), RTL and final netlist | workload-figures on the RTL and on the final netlists of r20 (03364b3); bench in sign-off r20 |
 | latency, last word in to first word out | at most 280 cycles, the same for every frame | 261 cycles, spread 0 | as above |
 | exchange latency without contention | at most 3 cycles | 3 cycles over the workload's 470 uncontended messages; 4 to 5 cycles for the 40 contended | workload-figures as above |
-| core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C; hold at FF | setup +2.5 ps at SS, hold +10.7 ps at FF | sign-off r19 (the tile of r18, repeated exactly) |
-| core clock, top | 1.0 GHz at SS; hold at FF | setup +26.8 ps at SS; hold +24.2, +14.1 and +0.1 ps at SS, TT and FF | sign-off r19, 72c47dd |
+| core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C; hold at FF | setup +2.5 ps at SS, hold +10.7 ps at FF | sign-off r20 (the tile of r18, repeated exactly) |
+| core clock, top | 1.0 GHz at SS; hold at FF | setup +31.0 ps at SS; hold +19.8, +9.1 and +0.6 ps at SS, TT and FF | sign-off r20, 03364b3 |
 | tile size | about 24,000 cells | 40,376 cells at CHIEN_P = 24 | r16 synthesis, RTL of a3cbf44 |
-| top own size | about 16,000 cells | 28,027 cells | r19 synthesis |
+| top own size | about 16,000 cells | 28,027 cells | r20 synthesis |
 | tile utilization | 58% | 58.0% floorplan, 59.3% placed, in the outline sized again for the stand-back netlist | r18 |
 | die | 1.2:1, long edge north | 564.9 x 470.9 um, 1.200 (tile 128.952 x 75.330 um) | r18 |
 | channels between tiles | at most 12 um | 11.88 um (columns), 11.07 um (rows) | r18 |
-| SLVT share | at most 25% of cells | 2.1% tile, 0.3% top (final) | tile-final-check and top-final-check on r19 |
-| static IR drop | 3% in all, 0.5% tile and 2.5% top | tile within its limit; top 1.38% on VSS and 0.95% on VDD (r18: 2.64% on VSS) | sign-off r19 |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 19 (28 and 17 in the release run, where the extra bench cases do not count), top 29 and 16 | sign-off r16 and its release run, r19 |
-| coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off r16, r19 |
-| scan chains | every chain shifts | tile 4 chains, top 9 chains (up to 10,292 flops), intact | scan-tile and scan-top on r19 |
-| data slew | at most 320 ps (Liberty), 80 ps at a view's input | top 314 ps at SS; 66.9 ps at TT at the tiles' inputs | sign-off r19 |
-| DRC | no class of error beyond a stock block's | met at both levels | sign-off r19 |
-| four-state simulation | no control output unknown after reset | none unknown (RTL) | xprop, e264566 |
-| port register skew | at most 50 ps | **top missed:** 82.1 ps at SS and 59.9 ps at TT (47.3 ps at FF) on 28 stream port registers; tile within the limit | sign-off r19 |
-| clock pin slew | at most 60 ps at TT | top 52.3 ps (r18: 101.7 ps); tile within the limit | sign-off r19 |
-| clock skew, flat | at most 100 ps at SS and FF (project bar, with the centre's 85 ps lead and the SRAMs' 40 ps lag taken off, scaled by 0.65 at FF) | **missed:** 151.5 ps at SS and 113.1 ps at FF, from the same early port registers; flat setup +2.5 ps at SS and hold +24.2 ps at SS, but **hold -4.7 ps** at FF on one scan path into a chain's last flop (func) | flat-timing on r19 (func; the shift sessions did not finish before this landing) |
-| power | reported | 173.9 mW at TT in the workload (SRAMs estimated) | sign-off r19 |
+| SLVT share | at most 25% of cells | 2.1% tile, 0.3% top (final) | tile-final-check and top-final-check on r20 |
+| static IR drop | 3% in all, 0.5% tile and 2.5% top | tile within its limit; top 1.43% on VSS and 0.93% on VDD | sign-off r20 |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 19 (28 and 17 in the release run, where the extra bench cases do not count), top 29 and 16 | sign-off r16 and its release run, r20 |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off r16, r20 |
+| scan chains | every chain shifts | tile 4 chains, top 9 chains (up to 10,292 flops), intact | scan-tile and scan-top on r20 |
+| data slew | at most 320 ps (Liberty), 80 ps at a view's input | top within 320 ps at SS; 71.3 ps at SS at the tiles' inputs | sign-off r20 |
+| DRC | no class of error beyond a stock block's | met at both levels | sign-off r20 |
+| four-state simulation | no control output unknown after reset | none unknown (RTL) | xprop in the make of r20, 03364b3 |
+| port register skew | at most 50 ps | top 38.5 ps at SS, 24.4 ps at TT and 24.8 ps at FF (r19: 82.1 ps at SS); tile within the limit | sign-off r20 |
+| clock pin slew | at most 60 ps at TT | top 52.3 ps; tile within the limit | sign-off r20 |
+| clock skew, flat | at most 100 ps at SS and FF (project bar, with the centre's 85 ps lead and the SRAMs' 40 ps lag taken off, scaled by 0.65 at FF) | 83.7 ps at SS and 62.3 ps at FF; flat setup +2.5 ps at SS and hold +19.8 ps at SS, but **hold -7.1 ps** at FF in both modes on four paths from tile 15 into register_file | flat-timing on r20 |
+| power | reported | 173.4 mW at TT in the workload (SRAMs estimated) | sign-off r20 |
 
 The run records are in [runs/](runs/index.rst), and the project's own checks
 in doc/checks.rst.
@@ -94,31 +94,38 @@ margin on the top's flops that tile outputs reach, for the two flat misses
 on the exchange. The power drop of r18 came from the order of its two
 sign-off runs, not from the layout: the top had found no tile run and
 counted each tile at nothing. One `make signoff` of 72c47dd from a clean
-checkout rebuilt both levels.
+checkout rebuilt both levels, and its top missed only the skew of its port
+registers, because the clock tree stage left the near sinks of eight
+leaves without delay stages.
+
+Run r20 is one `make signoff` from a clean checkout of 03364b3, with the
+leaves split again after the far-sink check (runs/r20_release_1_1_second.rst).
+Its tile repeats r19's. Its port registers span 36.4 ps at SS in the final
+database (r19: 126.5 ps). Both levels pass their sign-off, and the
+project's layout checks pass but for flat timing, which misses hold at FF.
 
 Open, and listed in `signoff/pending`:
 
-- the top's port register skew in r19's sign-off, 82.1 ps at SS and
-  59.9 ps at TT against 50 ps, on 28 stream port registers
-  (ingress/in_flag[50] the earliest, 465.6 ps against a mean of 547.7 ps).
-  The clock tree stage gave eight leaves near buffers for their far sinks,
-  which left those leaves feeding both sinks and a buffer, and the
-  balance, which delays leaves only, gave their other sinks no delay
-  stages. Commit 6e38c6d splits such leaves; the top has to be rebuilt
-  from its clock tree stage.
-- flat timing of r19 in func: the clock skew, 151.5 ps at SS and 113.1 ps
-  at FF, from the same early registers, and hold at FF, -4.7 ps on one
-  path from tile 15's last scan chain into the top flop that now ends
-  chain 7. The tree stage's wider hold margin now covers the tiles' scan
-  outputs too. The exchange paths that r18 missed now meet setup and hold.
+- flat timing of r20 at FF, in both modes: hold misses by 7.1 ps on four
+  paths from tile 15 into register_file/failed_terms. Three reach them
+  from failed_count through the tile's output buffer and a wire, and got
+  none of the tree stage's margin for the error of the tiles' output arcs,
+  which covered only the exchange and scan outputs. The fourth comes from
+  the tile's last scan chain into the flop that ends chain 7, which took
+  the 15 ps of the scan paths between groups in place of that margin.
+  Commit 9f30f6d gives the margin to every flop that a tile output
+  reaches, and each flop the widest of its margins; the top has to be
+  rebuilt from its clock tree stage. This is the third run to miss flat
+  hold at FF (r18 -13.3 ps on the exchange, r19 -4.7 ps on a chain's
+  tail), each time on paths that the one before had not reached.
 
 Also not yet done:
 
-- release 1.1: the top's record and release runs on a layout that passes,
-  the project's layout checks on it, and the integration notes' figures.
-  The tile's release run on r19 passes.
+- release 1.1: the top's release run on a layout that passes all
+  checks, and the integration notes' figures. The tile's release run on
+  r20 passes.
 - the ECO stage's hold buffers (`ECO_HOLD=1`) have not been seen to finish
-  at the top, and r19 needs none (back-end document, section ECO).
+  at the top, and r20 needs none (back-end document, section ECO).
 - at a release run the tile's extra testbench cases do not count, and
   control mutants of commit_control that only those cases reach survive
   there (17 of 20 caught, against a bar of 14).
@@ -126,7 +133,7 @@ Also not yet done:
   reasons are in the specification's section on the choice of CHIEN_P and
   in run r01.
 - the integration notes give the figures of release 1.0 (runs r09 and
-  r14), and r16 to r19 have not been characterized for them.
+  r14), and r16 to r20 have not been characterized for them.
 - a second clean build of release 1.0 on another machine of the same kind
   passed both sign-offs but missed hold in flat timing by 5.0 ps at FF
   (s_axis_tuser[2] into ingress/in_flag[2]) where r15 read +0.5 ps. That
@@ -158,9 +165,11 @@ second clean `make signoff` of it on another machine of the same kind gave
 but flat timing missed hold there by 5.0 ps at FF (r15: +0.5 ps).
 
 Release 1.1 is to be the stand-back revision in the outlines sized at 58%
-(commit and run still to come). Run r19, on commit 72c47dd, signed off the
-tile, whose release run passes, and left the top one check short (see
-above). This revision is not a release.
+(commit and run still to come). Run r20, one `make signoff` of commit
+03364b3 from a clean checkout, gave `SIGNOFF PASS` at both levels (recorded
+in runs/signoff.csv), and the tile's release run passed on it. Flat timing
+missed hold at FF there, so it is not a release; the top's release run was
+not made on it. This revision is not a release.
 
 ## Use
 
