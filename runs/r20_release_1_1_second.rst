@@ -164,5 +164,23 @@ kinds. At the tree stage on this run's tile 833 flops take it (504 here),
 at an unchanged setup slack of +5.4 ps and 591 cells more. The top has to
 be rebuilt from its tree stage.
 
+The top's Liberty arcs at the stream and APB ports against flat timing of
+the same ports (``make port-arcs`` in the same checkout, after the layout
+checks), in ps from the clock edge at the clock pin, view then flat:
+
+.. code-block:: text
+
+   s_axis_tdata           setup  FF       128    -200.7    -177.2    -26.3 to  -20.2
+   s_axis_tdata           hold   FF       128     287.0     309.7    -26.8 to  -20.7
+   m_axis_tdata           max    FF       128     558.4     579.4    -20.9 to  -13.8
+   m_axis_tdata           min    FF       128     409.9     371.5     37.9 to   59.2
+   APB inputs             hold   FF        47      26.1      33.5     -8.3 to   -6.1
+   APB outputs            min    FF        34     150.3     126.1     24.2 to   35.4
+
+As on release 1.0, the view is optimistic at every input in both setup and
+hold, and its one clock-to-output arc is later than the earliest flat
+clock-to-output. These figures are not in the integration notes, because
+the top is to be rebuilt.
+
 Not done in this run: the top's release run, and the integration notes'
 figures.
