@@ -25,8 +25,8 @@ one `make signoff` from a clean checkout of commit 03364b3. The tile ends
 in `SIGNOFF PASS fec_tile` and passes its release run, and the top ends in
 `SIGNOFF PASS baddeck_fec`, its port registers now within 38.5 ps at SS.
 Flat timing meets its clock skew bar at SS and FF now, but misses hold at
-FF by 7.1 ps on four paths from tile 15 into register_file, whose flops had
-none of the tree stage's margin for the tiles' output arcs. Commit 9f30f6d
+FF by 7.1 ps on four paths from tile 15 into register_file, which the tree
+stage's margin for the tiles' output arcs did not reach. Commit 9f30f6d
 gives that margin to every flop that a tile output reaches, and the top
 has to be rebuilt from its clock tree stage. Release 1.0 (commit f6c8bbb,
 run r15), the design before the stand-back rule, is signed off at both
