@@ -161,8 +161,11 @@ the scan paths between groups, whose 15 ps setting came later in the script
 and replaced the 25 ps. Commit 9f30f6d gives every flop that any tile
 output reaches the 25 ps margin, and each flop the widest margin of its
 kinds. At the tree stage on this run's tile 833 flops take it (504 here),
-at an unchanged setup slack of +5.4 ps and 591 cells more. The top has to
-be rebuilt from its tree stage.
+at an unchanged setup slack of +5.4 ps and 591 cells more. Taken on to
+global route in a separate checkout with the same tile, that top reads
++0.5 ps of setup at SS after the slew repair and +3.0 ps of hold at FF
+(r20: +3.6 and +11.3 ps), within the range from which r19 and r20 closed.
+It was not routed. The top has to be rebuilt from its tree stage.
 
 The top's Liberty arcs at the stream and APB ports against flat timing of
 the same ports (``make port-arcs`` in the same checkout, after the layout
