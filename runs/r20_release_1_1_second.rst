@@ -164,7 +164,7 @@ kinds. At the tree stage on this run's tile 833 flops take it (504 here),
 at an unchanged setup slack of +5.4 ps and 591 cells more. Taken on to
 global route in a separate checkout with the same tile, that top reads
 +0.5 ps of setup at SS after the slew repair and +3.0 ps of hold at FF
-(r20: +3.6 and +11.3 ps), within the range from which r19 and r20 closed.
+(r19: +0.7 and +3.9 ps, r20: +3.6 and +11.3 ps at the same stage).
 It was not routed. The top has to be rebuilt from its tree stage.
 
 The top's Liberty arcs at the stream and APB ports against flat timing of
