@@ -120,8 +120,10 @@ Checks
 The layout checks were run by hand in the same checkout beside the top's
 sign-off (``make`` of each check, with their processes marked to go first
 under memory pressure). The make's own pass over them after the sign-off
-repeats the same checks on the same files, and was stopped unfinished when
-these records were written. The
+gave the same results (design checks, scan shift, workload figures, flat
+timing in func with -7.1 ps at FF, and the bad inputs refused) and was
+stopped in its flat sessions of shift mode when these records were
+written. The
 design checks pass at both levels (SLVT 2.1% in the tile and 0.3% at the
 top). The scan shift simulation passes through the 4 chains of the tile and
 the 9 of the top (10,291 or 10,292 flops on chains 0 to 7, 83 on chain 8).
