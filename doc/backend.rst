@@ -44,10 +44,13 @@ target                    builds
 
 ``make signoff`` runs the tile's sign-off and the checks of the RTL beside
 the top's flow, each part a make of its own at a fixed number of jobs, so
-the flow never waits behind a check. The top's sign-off then runs alone,
-followed by the checks of the layout. Beside those checks and another
-sign-off run, the top's sign-off was killed for memory in run r15, with
-17.7 GB in its main process.
+the flow never waits behind a check. The top's sign-off then runs beside
+the checks of the layout, with no other sign-off run. Beside those checks
+and another sign-off run, the top's sign-off was killed for memory in run
+r15, with 17.7 GB in its main process; without the second run the two ran
+side by side in run r20, by hand, in 94 and 62 minutes. The checks run at
+an out-of-memory score of 1000, so that the kernel takes them first: the
+make then fails, and the sign-off's result stands.
 
 Every stage runs at a fixed thread count: the tile at 8 threads through
 placement, 4 for the clock tree, global route and the stages after routing,

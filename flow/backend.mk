@@ -165,14 +165,19 @@ checks-bad: $(CHECKS_BAD_LAYOUT) $(CHECKS_BAD_RTL)
 
 # Every part runs even when an earlier one fails. The tile's sign-off and
 # the RTL's checks run beside the top's flow, each make at a fixed number of
-# jobs. The top's sign-off then runs alone, because it held 17.7 GB in one
-# process when it was killed for memory beside the layout's checks and a
-# second sign-off run, and the layout's checks follow it.
+# jobs. The top's sign-off then runs beside the layout's checks, as in run
+# r20 (about 94 and 62 minutes), with no other sign-off run: the top's
+# sign-off held 17.7 GB in one process when it was killed for memory beside
+# the layout's checks and a second sign-off run. Under memory pressure the
+# kernel takes the checks first (oom_score_adj 1000), which fails the make
+# but leaves the sign-off's result standing.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -j2 -k signoff-tile top-final top-final-views & flow=$$!; \
 	$(MAKE) --no-print-directory -j2 -k $(CHECKS_RTL) $(CHECKS_BAD_RTL) || status=1; \
 	wait $$flow || status=1; \
-	$(MAKE) --no-print-directory -k signoff-top || status=1; \
-	$(MAKE) --no-print-directory -j2 -k $(CHECKS_LAYOUT) $(CHECKS_BAD_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-top & top=$$!; \
+	( echo 1000 > /proc/self/oom_score_adj; \
+	  $(MAKE) --no-print-directory -j2 -k $(CHECKS_LAYOUT) $(CHECKS_BAD_LAYOUT) ) || status=1; \
+	wait $$top || status=1; \
 	exit $$status
