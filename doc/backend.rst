@@ -127,7 +127,12 @@ ECO
 The last repair runs on the routed database. A session of its own extracts
 the wires to a SPEF, because extraction drops the router's patches from the
 database in memory, and a database written after it breaks the minimum-area
-and spacing rules. The ECO session reads that SPEF at both corners and gives
+and spacing rules. The ECO session reads that SPEF at both corners, ahead of the
+constraints, because the SDC takes each port delay's reference register
+from the clock arrivals at the time it is read. With the SPEF read after
+the SDC, run r21's ECO stage took a register 14.5 ps earlier at FF than
+sign-off's reference and read hold misses of up to -18.8 ps on the stream
+inputs, where the final database read +0.6 ps. The session then gives
 every cell of each failing setup path, from the endpoint back to the
 launching register, its SLVT twin. The twins share footprint and pins, so no
 wire is routed again.
@@ -145,6 +150,22 @@ only that buffer, nearest first, until it is within 25 ps or the stages run
 out. In run r13 the head of chain 7 came 58 ps before the design's mean
 arrival at sign-off, against a limit of 50 ps. A swap that brings the worst
 setup or hold slack below zero is taken back.
+
+The same script then holds the top's clock arrivals at SS within an 80 ps
+window, on the arrivals as the flat check takes them: less the centre's
+lead and the SRAMs' lag, and at a tile's registers its clk pin plus the
+tile's own insertion from its slow view. While the window is exceeded, the
+leaf at the end farther from the mean takes the faster twin (to SLVT) or
+the slower twin (to RVT) of one of its own stages, the leaf buffer first
+and then the delay stages that feed only it, under the same rule for setup
+and hold. The tree stage balances on the global route's estimate, but the
+top's long clock wires (the band's trunk of 133 um, and feeds of 160 um
+into some leaves' delay stages) take other layers from one routing to the
+next. Between runs r20 and r21, with the same tree, the band's earliest
+leaf came 21.6 ps earlier and the core's latest leaf 18.7 ps later, and
+flat skew at SS went from 83.7 to 102.3 ps. On r21's routed database the
+window took the seven stages of that latest leaf to SLVT, and flat skew at
+SS came to 79.0 ps.
 
 ``flow/eco_hold.tcl`` then repairs hold the same way in reverse. Each cell
 of a path that misses hold, from the endpoint back to and including the

@@ -49,10 +49,20 @@ proc read_corners {} {
   }
 }
 
-proc load_stage {stage} {
-  global dont_use layers max_fanout
+# The SDC takes each port delay's reference register from the clock arrivals
+# at the time it is read, so a routed stage reads its SPEF first. Read the
+# other way round, run r21's ECO stage took a register 14.5 ps ahead of
+# sign-off's reference at FF and saw hold misses on the stream inputs that
+# sign-off does not.
+proc load_stage {stage {spef ""}} {
+  global dont_use layers max_fanout corners
   load_design $stage
   read_corners
+  if {$spef ne ""} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  }
   set ::clock_tree_built 1
   read_constraints $::env(SDC)
   set_wire_parasitics

@@ -1,10 +1,7 @@
 source flow/backend.tcl
 
 # last repair, on the extracted wires of the routed database
-load_stage 5_3_route
-foreach corner $corners {
-  read_spef -corner $corner $out/5_3_route.spef
-}
+load_stage 5_3_route $out/5_3_route.spef
 report_corners 5_4_eco_routed
 
 # Setup repair by threshold voltage alone: each cell on a failing path takes

@@ -1,9 +1,6 @@
 source flow/backend.tcl
 
-load_stage 5_4_eco
-foreach corner $corners {
-  read_spef -corner $corner $out/5_3_route.spef
-}
+load_stage 5_4_eco $out/5_3_route.spef
 report_corners 5_4_eco_hold_before
 
 # Hold repair by threshold voltage: each cell on a path that misses hold,

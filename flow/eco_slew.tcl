@@ -1,9 +1,6 @@
 source flow/backend.tcl
 
-load_stage 5_4_eco
-foreach corner $corners {
-  read_spef -corner $corner $out/5_3_route.spef
-}
+load_stage 5_4_eco $out/5_3_route.spef
 
 # Slew repair by threshold voltage: the driver of each net with a pin over
 # its slew limit takes its SLVT twin, whose stronger output shares the

@@ -121,15 +121,21 @@ The layout checks were run by hand in the same checkout beside the top's
 sign-off (``make`` of each check, with their processes marked to go first
 under memory pressure). The make's own pass over them after the sign-off
 gave the same results (design checks, scan shift, workload figures, flat
-timing in func with -7.1 ps at FF, and the bad inputs refused) and was
+timing in func with -7.1 ps at FF, and the bad inputs as below) and was
 stopped in its flat sessions of shift mode when these records were
-written. The
-design checks pass at both levels (SLVT 2.1% in the tile and 0.3% at the
+written. The design checks pass at both levels (SLVT 2.1% in the tile and 0.3% at the
 top). The scan shift simulation passes through the 4 chains of the tile and
 the 9 of the top (10,291 or 10,292 flops on chains 0 to 7, 83 on chain 8).
 The workload on the final netlists gives 111.533 Gb/s, 261 cycles of latency
 with a spread of 0, and at most 3 cycles for the 470 uncontended exchange
-messages. Every bad input of the layout checks was refused. Flat timing:
+messages. The bad inputs of the layout checks were refused but one:
+``flat-timing-bad`` refused the clock at 1.2 GHz, but with tile 8 clocked
+45 ps late its session read 86.4 ps of skew at FF and failed on hold
+alone, so the check reported a failure that was not on the skew bar
+(``flat-timing-bad: the check failed, but not on the skew bar at FF``).
+This was found in run r21, where the same input read 97.6 ps; the input
+was then made 105 ps late (see runs/r21_release_1_1_third.rst). Flat
+timing:
 
 .. code-block:: text
 

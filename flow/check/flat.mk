@@ -47,7 +47,7 @@ flat-timing: $(FLAT_DESIGN).spef
 	exit $$status
 
 # the check must refuse the clock at 1.2 GHz in func at SS, and tile 8
-# clocked 45 ps late in func at FF, there on the skew bar
+# clocked about 110 ps late in func at FF, past the skew bar
 flat-timing-bad: $(FLAT_DESIGN).spef
 	@if $(MAKE) --no-print-directory -f flow/check/flat.mk FLOW_BUILD=$(FLOW_BUILD) FLAT_OUT=$(FLAT_OUT)/bad \
 	    FLAT_DESIGN=$(FLAT_DESIGN) flat-timing-bad-session; then \
