@@ -13,9 +13,9 @@ or supply. Run r18 then sized both outlines again for its larger tile: the
 macro of this revision is 564.948 x 470.880 um and its tile 128.952 x
 75.330 um, with every pin in the same order, on the same edge and layer,
 and the pin files regenerated for the new edges. Run r19 rebuilt both levels in
-these outlines, and run r20 rebuilt them once more with the clock tree
+these outlines, and runs r20 and r21 rebuilt them with the clock tree
 stage's fixes. The figures of these notes (insertion, port arcs, power
-split, scan chain lengths, outline) have not been taken on r18 to r20, and
+split, scan chain lengths, outline) have not been taken on r18 to r21, and
 the views that ``make handoff`` builds now come from their layouts.
 
 Views
@@ -293,9 +293,9 @@ faults of the decoding rule from the second review round (design review R14
 and R15).
 
 The current revision closes them with the stand-back rule and is not signed
-off. In run r20, one ``make signoff`` from a clean checkout, the tile signs
-off and passes its release run, and the top signs off. Flat timing
-misses hold at FF by 7.1 ps on four paths from tile 15 into the top's
-register_file, listed in ``signoff/pending``, and the top has to be rebuilt
-from its clock tree stage. The chip should integrate release 1.0 until the
-top is rebuilt and released.
+off. In run r21, one ``make signoff`` from a clean checkout, the tile signs
+off and passes its release run, and the top signs off. Flat timing meets
+hold, but its clock skew at SS is 102.3 ps against the 100 ps bar, listed
+in ``signoff/pending``, and the top has to be rebuilt from its ECO stage.
+The chip should integrate release 1.0 until the top is rebuilt and
+released.

@@ -2,19 +2,19 @@ name,figure,value
 baddeck_fec,bench_latency_cycles,261
 baddeck_fec,bench_latency_spread_cycles,0
 baddeck_fec,bench_throughput_gbps,111.533
-baddeck_fec,cell_area_um2,5078.93
+baddeck_fec,cell_area_um2,5121.57
 baddeck_fec,core_area_um2,264905
 baddeck_fec,die_area_um2,266023
 baddeck_fec,excepted_endpoints,1488
 baddeck_fec,exceptions,8
-baddeck_fec,hold_slack_ns,0.000616
+baddeck_fec,hold_slack_ns,0.000567
 baddeck_fec,max_delays_ns,1
 baddeck_fec,period_ns,1
-baddeck_fec,power_mw,173.373
-baddeck_fec,setup_slack_ns,0.030987
+baddeck_fec,power_mw,173.38
+baddeck_fec,setup_slack_ns,0.012017
 baddeck_fec,synth_cells,28027
 baddeck_fec,timed_endpoints,17081
-baddeck_fec,wire_length_um,729037
+baddeck_fec,wire_length_um,728028
 fec_tile,bench_latency_cycles,261
 fec_tile,bench_latency_spread_cycles,0
 fec_tile,bench_throughput_gbps,111.533

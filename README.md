@@ -10,54 +10,53 @@ It is built for ASAP7 at 1.0 GHz.
 
 ![plan view of the top level](runs/top_plan.png)
 
-The top's final layout (run r20), cells coloured by the module that they
+The top's final layout (run r21), cells coloured by the module that they
 belong to: the 4 x 4 tiles, the three SRAMs in the north band with the
 stream logic around them, and the exchange on the central cross of
 channels. The routed signal metal of the top is in
 [runs/top_routed.png](runs/top_routed.png) and that of the tile in
-[runs/tile_routed.png](runs/tile_routed.png), both from run r20.
+[runs/tile_routed.png](runs/tile_routed.png), both from run r21.
 
 This revision is not signed off, and release 1.1 is not made. It adds the
 stand-back rule, which closes the faults R14 and R15 of the design review,
 in outlines sized at 58% for it: a tile of 128.952 x 75.330 um and a die of
-564.948 x 470.880 um, with the pin order unchanged. Run r20 built it with
-one `make signoff` from a clean checkout of commit 03364b3. The tile ends
+564.948 x 470.880 um, with the pin order unchanged. Run r21 built it with
+one `make signoff` from a clean checkout of commit f3f62dc. The tile ends
 in `SIGNOFF PASS fec_tile` and passes its release run, and the top ends in
-`SIGNOFF PASS baddeck_fec`, its port registers now within 38.5 ps at SS.
-Flat timing meets its clock skew bar at SS and FF now, but misses hold at
-FF by 7.1 ps on four paths from tile 15 into register_file, which the tree
-stage's margin for the tiles' output arcs did not reach. Commit 9f30f6d
-gives that margin to every flop that a tile output reaches, and the top
-has to be rebuilt from its clock tree stage. Release 1.0 (commit f6c8bbb,
-run r15), the design before the stand-back rule, is signed off at both
-levels (see *Release*).
+`SIGNOFF PASS baddeck_fec`. Flat timing now meets hold at FF, but its clock
+skew at SS is 102.3 ps against its 100 ps bar, because two long clock wires
+of the top routed differently from run r20 (83.7 ps). Commit d260ce0 adds
+a skew window to the top's ECO stage, which on r21's routed database gave
+79.0 ps, and the top has to be rebuilt from that stage. Release 1.0
+(commit f6c8bbb, run r15), the design before the stand-back rule, is signed
+off at both levels (see *Release*).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| information throughput | at least 106.25 Gb/s | 111.53 Gb/s (K = 28,441 bits each 255 cycles), RTL and final netlist | workload-figures on the RTL and on the final netlists of r20 (03364b3); bench in sign-off r20 |
+| information throughput | at least 106.25 Gb/s | 111.53 Gb/s (K = 28,441 bits each 255 cycles), RTL and final netlist | workload-figures on the RTL and on the final netlists of r21 (f3f62dc); bench in sign-off r21 |
 | latency, last word in to first word out | at most 280 cycles, the same for every frame | 261 cycles, spread 0 | as above |
 | exchange latency without contention | at most 3 cycles | 3 cycles over the workload's 470 uncontended messages; 4 to 5 cycles for the 40 contended | workload-figures as above |
-| core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C; hold at FF | setup +2.5 ps at SS, hold +10.7 ps at FF | sign-off r20 (the tile of r18, repeated exactly) |
-| core clock, top | 1.0 GHz at SS; hold at FF | setup +31.0 ps at SS; hold +19.8, +9.1 and +0.6 ps at SS, TT and FF | sign-off r20, 03364b3 |
+| core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C; hold at FF | setup +2.5 ps at SS, hold +10.7 ps at FF | sign-off r21 (the tile of r18, repeated exactly) |
+| core clock, top | 1.0 GHz at SS; hold at FF | setup +12.0 ps at SS; hold +26.1, +13.9 and +0.6 ps at SS, TT and FF | sign-off r21, f3f62dc |
 | tile size | about 24,000 cells | 40,376 cells at CHIEN_P = 24 | r16 synthesis, RTL of a3cbf44 |
-| top own size | about 16,000 cells | 28,027 cells | r20 synthesis |
+| top own size | about 16,000 cells | 28,027 cells | r21 synthesis |
 | tile utilization | 58% | 58.0% floorplan, 59.3% placed, in the outline sized again for the stand-back netlist | r18 |
 | die | 1.2:1, long edge north | 564.9 x 470.9 um, 1.200 (tile 128.952 x 75.330 um) | r18 |
 | channels between tiles | at most 12 um | 11.88 um (columns), 11.07 um (rows) | r18 |
-| SLVT share | at most 25% of cells | 2.1% tile, 0.3% top (final) | tile-final-check and top-final-check on r20 |
-| static IR drop | 3% in all, 0.5% tile and 2.5% top | tile within its limit; top 1.43% on VSS and 0.93% on VDD | sign-off r20 |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 19 (28 and 17 in the release run, where the extra bench cases do not count), top 29 and 16 | sign-off r16 and its release run, r20 |
-| coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off r16, r20 |
-| scan chains | every chain shifts | tile 4 chains, top 9 chains (up to 10,292 flops), intact | scan-tile and scan-top on r20 |
-| data slew | at most 320 ps (Liberty), 80 ps at a view's input | top within 320 ps at SS; 71.3 ps at SS at the tiles' inputs | sign-off r20 |
-| DRC | no class of error beyond a stock block's | met at both levels | sign-off r20 |
-| four-state simulation | no control output unknown after reset | none unknown (RTL) | xprop in the make of r20, 03364b3 |
-| port register skew | at most 50 ps | top 38.5 ps at SS, 24.4 ps at TT and 24.8 ps at FF (r19: 82.1 ps at SS); tile within the limit | sign-off r20 |
-| clock pin slew | at most 60 ps at TT | top 52.3 ps; tile within the limit | sign-off r20 |
-| clock skew, flat | at most 100 ps at SS and FF (project bar, with the centre's 85 ps lead and the SRAMs' 40 ps lag taken off, scaled by 0.65 at FF) | 83.7 ps at SS and 62.3 ps at FF; flat setup +2.5 ps at SS and hold +19.8 ps at SS, but **hold -7.1 ps** at FF in both modes on four paths from tile 15 into register_file | flat-timing on r20 |
-| power | reported | 173.4 mW at TT in the workload (SRAMs estimated) | sign-off r20 |
+| SLVT share | at most 25% of cells | 2.1% tile, 0.4% top (final) | tile-final-check and top-final-check on r21 |
+| static IR drop | 3% in all, 0.5% tile and 2.5% top | tile within its limit; top 1.41% on VSS and 0.95% on VDD | sign-off r21 |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 28 and 19 (28 and 17 in the release run, where the extra bench cases do not count), top 29 and 16 | sign-off r16 and its release run, r21 |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.7% | sign-off r16, r21 |
+| scan chains | every chain shifts | tile 4 chains, top 9 chains (up to 10,292 flops), intact | scan-tile and scan-top on r21 |
+| data slew | at most 320 ps (Liberty), 80 ps at a view's input | top within 320 ps at SS; 71.0 ps at SS at the tiles' inputs | sign-off r21 |
+| DRC | no class of error beyond a stock block's | met at both levels | sign-off r21 |
+| four-state simulation | no control output unknown after reset | none unknown (RTL) | xprop in the make of r21, f3f62dc |
+| port register skew | at most 50 ps | top 29.2 ps at SS, 26.0 ps at TT and 34.8 ps at FF; tile within the limit | sign-off r21 |
+| clock pin slew | at most 60 ps at TT | top 52.3 ps; tile within the limit | sign-off r21 |
+| clock skew, flat | at most 100 ps at SS and FF (project bar, with the centre's 85 ps lead and the SRAMs' 40 ps lag taken off, scaled by 0.65 at FF) | **102.3 ps at SS** and 73.3 ps at FF; flat setup +2.5 ps at SS and hold +26.1 ps at SS and +0.6 ps at FF. With the ECO stage of d260ce0 on r21's routed database, 79.0 ps at SS and hold +1.1 ps at FF | flat-timing on r21, and on r21's routed database through the ECO stage of d260ce0 |
+| power | reported | 173.4 mW at TT in the workload (SRAMs estimated) | sign-off r21 |
 
 The run records are in [runs/](runs/index.rst), and the project's own checks
 in doc/checks.rst.
@@ -102,30 +101,49 @@ Run r20 is one `make signoff` from a clean checkout of 03364b3, with the
 leaves split again after the far-sink check (runs/r20_release_1_1_second.rst).
 Its tile repeats r19's. Its port registers span 36.4 ps at SS in the final
 database (r19: 126.5 ps). Both levels pass their sign-off, and the
-project's layout checks pass but for flat timing, which misses hold at FF.
+project's layout checks pass but for flat timing, which misses hold at FF,
+and one bad input of flat timing, which the check no longer refused (see
+below).
+
+Run r21 is one `make signoff` from a clean checkout of f3f62dc, with the
+tree stage's margin for the tiles' output arcs given to every flop that a
+tile output reaches (commit 9f30f6d), and the top's sign-off run beside
+the layout's checks (runs/r21_release_1_1_third.rst). Its tile repeats
+r20's. Both levels pass their sign-off, the tile passes its release run,
+and flat timing meets hold at FF (+0.6 ps), which r18 to r20 had missed
+three times on different paths.
 
 Open, and listed in `signoff/pending`:
 
-- flat timing of r20 at FF, in both modes: hold misses by 7.1 ps on four
-  paths from tile 15 into register_file/failed_terms. Three reach them
-  from failed_count through the tile's output buffer and a wire, and got
-  none of the tree stage's margin for the error of the tiles' output arcs,
-  which covered only the exchange and scan outputs. The fourth comes from
-  the tile's last scan chain into the flop that ends chain 7, which took
-  the 15 ps of the scan paths between groups in place of that margin.
-  Commit 9f30f6d gives the margin to every flop that a tile output
-  reaches, and each flop the widest of its margins; the top has to be
-  rebuilt from its clock tree stage. This is the third run to miss flat
-  hold at FF (r18 -13.3 ps on the exchange, r19 -4.7 ps on a chain's
-  tail), each time on paths that the one before had not reached.
+- flat timing of r21 at SS: the clock skew is 102.3 ps against its 100 ps
+  bar, from the core's leaf 47 (624.6 ps) to the band's leaf 1 (522.3 ps).
+  The tree is r20's, where it read 83.7 ps, but the top's long clock wires
+  route differently from one run to the next: the band's trunk came
+  18.8 ps faster and the feed of leaf 47 11.6 ps slower. Commit d260ce0
+  adds to the ECO stage a window that holds the top's clock arrivals at SS,
+  as the flat check takes them, within 80 ps by threshold-voltage swaps of
+  the end leaves' own stages. Run on r21's routed database it swapped the
+  seven stages of leaf 47 and gave 79.0 ps at SS, 73.3 ps at FF and hold
+  +1.1 ps at FF in flat timing. The same commit reads the SPEF ahead of the
+  SDC in the ECO stage, whose port delays had counted from a register
+  14.5 ps earlier than sign-off's. The top has to be rebuilt from its ECO
+  stage, and the release from a clean checkout.
+- the flat check's bad input for the skew bar (tile 8 clocked 45 ps late)
+  read 86.4 ps in r20 and 97.6 ps in r21, under the bar, so
+  `flat-timing-bad` failed in both; the record of r20 had said that every
+  bad input was refused. Commit d260ce0 clocks tile 8 about 110 ps late,
+  which read 184.5 ps on r21's routed database through the new ECO stage
+  and was refused.
 
 Also not yet done:
 
-- release 1.1: the top's release run on a layout that passes all
-  checks, and the integration notes' figures. The tile's release run on
-  r20 passes.
+- release 1.1: one clean `make signoff` of d260ce0 or later, the top's
+  release run on that layout, and the integration notes' figures. The
+  tile's release run passes on r20 and r21.
+- the top's sign-off has not been run on r21's routed database through the
+  ECO stage of d260ce0, only the flat check.
 - the ECO stage's hold buffers (`ECO_HOLD=1`) have not been seen to finish
-  at the top, and r20 needs none (back-end document, section ECO).
+  at the top, and r21 needs none (back-end document, section ECO).
 - at a release run the tile's extra testbench cases do not count, and
   control mutants of commit_control that only those cases reach survive
   there (17 of 20 caught, against a bar of 14).
@@ -133,7 +151,7 @@ Also not yet done:
   reasons are in the specification's section on the choice of CHIEN_P and
   in run r01.
 - the integration notes give the figures of release 1.0 (runs r09 and
-  r14), and r16 to r20 have not been characterized for them.
+  r14), and r16 to r21 have not been characterized for them.
 - a second clean build of release 1.0 on another machine of the same kind
   passed both sign-offs but missed hold in flat timing by 5.0 ps at FF
   (s_axis_tuser[2] into ingress/in_flag[2]) where r15 read +0.5 ps. That
@@ -165,11 +183,12 @@ second clean `make signoff` of it on another machine of the same kind gave
 but flat timing missed hold there by 5.0 ps at FF (r15: +0.5 ps).
 
 Release 1.1 is to be the stand-back revision in the outlines sized at 58%
-(commit and run still to come). Run r20, one `make signoff` of commit
-03364b3 from a clean checkout, gave `SIGNOFF PASS` at both levels (recorded
-in runs/signoff.csv), and the tile's release run passed on it. Flat timing
-missed hold at FF there, so it is not a release; the top's release run was
-not made on it. This revision is not a release.
+(commit and run still to come). Runs r20 and r21, each one `make signoff`
+from a clean checkout (of 03364b3 and f3f62dc), gave `SIGNOFF PASS` at both
+levels, and the tile's release run passed on both. Flat timing missed hold
+at FF in r20 and its clock skew bar at SS in r21, so neither is a release,
+and the top's release run was made on neither. This revision is not a
+release.
 
 ## Use
 
@@ -190,7 +209,8 @@ builds both levels through placement, `make checks` runs the project's own
 checks on the final layout and the RTL (`make checks-bad` shows each refusing
 a damaged input), and `make signoff` rebuilds every level to GDS, runs
 sign-off on each level and both sets of checks (the tile's sign-off and the
-checks of the RTL beside the top's flow). `SIGNOFF_FLAGS=--record` makes
+checks of the RTL beside the top's flow, the top's sign-off beside the
+layout's checks; 220 minutes in run r21). `SIGNOFF_FLAGS=--record` makes
 its sign-off runs write runs/signoff.csv; the release runs
 (`signoff run signoff/<level>.toml --release`) come after a recorded run,
 since the command refuses both flags in one run. A stage reruns only when the
