@@ -197,7 +197,23 @@ stages and one split buffer) from LVT to SLVT. The worst hold path at FF in
 flat timing is now tile 15's failed_count[0] into
 register_file/failed_terms[75] (+1.1 ps).
 
-The top's sign-off has not been run on that database, only flat timing.
+The top's sign-off on that database, with its views and GDS made by hand
+from the same scripts and this run's tile (``signoff run
+signoff/baddeck_fec.toml -j 6``, 65 min, in a separate checkout), passed:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 2820 s
+   PASS  clocks       16 of 16 items passed, 3149 s
+   SIGNOFF PASS baddeck_fec: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup is +12.0 ps at SS, hold +26.1, +13.9 and +1.3 ps at SS, TT and FF
+(the worst at FF from s_axis_tdata[125] into ingress/in_data[125]), the port
+registers span 29.0, 26.0 and 34.9 ps, and the static drop and power are
+this run's. The make's own stages have not built that database: a clean
+``make signoff`` of d260ce0 should, since the tree, global route and routing
+stages read the same inputs as here and repeated exactly from r20 to r21 at
+the tile and from a trial to this run at the top's tree and global route.
 
 Not done in this run: the top's release run, and the integration notes'
 figures. The release needs one clean ``make signoff`` of d260ce0 or later.

@@ -124,7 +124,8 @@ Open, and listed in `signoff/pending`:
   as the flat check takes them, within 80 ps by threshold-voltage swaps of
   the end leaves' own stages. Run on r21's routed database it swapped the
   seven stages of leaf 47 and gave 79.0 ps at SS, 73.3 ps at FF and hold
-  +1.1 ps at FF in flat timing. The same commit reads the SPEF ahead of the
+  +1.1 ps at FF in flat timing, and the top's sign-off passed on it (setup
+  +12.0 ps, hold +1.3 ps at FF). The same commit reads the SPEF ahead of the
   SDC in the ECO stage, whose port delays had counted from a register
   14.5 ps earlier than sign-off's. The top has to be rebuilt from its ECO
   stage, and the release from a clean checkout.
@@ -140,8 +141,6 @@ Also not yet done:
 - release 1.1: one clean `make signoff` of d260ce0 or later, the top's
   release run on that layout, and the integration notes' figures. The
   tile's release run passes on r20 and r21.
-- the top's sign-off has not been run on r21's routed database through the
-  ECO stage of d260ce0, only the flat check.
 - the ECO stage's hold buffers (`ECO_HOLD=1`) have not been seen to finish
   at the top, and r21 needs none (back-end document, section ECO).
 - at a release run the tile's extra testbench cases do not count, and
