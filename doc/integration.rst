@@ -1,22 +1,19 @@
 Integration notes
 =================
 
-baddeck-fec is delivered as one hard macro, ``baddeck_fec``, of 556.308 x
-463.590 um on ASAP7. It contains sixteen copies of the hardened tile
-``fec_tile`` and three fakeram7_256x256 SRAMs, which have no layout in the
-kit and only a typical Liberty view. The figures below come from run r14 of
-the top, built on run r09 of the tile, unless a table names another run. Run
-r15, one ``make signoff`` from a clean checkout, rebuilt both levels with
-the same cells, places and wires, and is release 1.0. Runs r16 and r17
-rebuilt both levels with the stand-back rule, which changes no port, clock
-or supply. Run r18 then sized both outlines again for its larger tile: the
-macro of this revision is 564.948 x 470.880 um and its tile 128.952 x
-75.330 um, with every pin in the same order, on the same edge and layer,
-and the pin files regenerated for the new edges. Run r19 rebuilt both levels in
-these outlines, and runs r20 and r21 rebuilt them with the clock tree
-stage's fixes. The figures of these notes (insertion, port arcs, power
-split, scan chain lengths, outline) have not been taken on r18 to r21, and
-the views that ``make handoff`` builds now come from their layouts.
+baddeck-fec is delivered as one hard macro, ``baddeck_fec``, of 564.948 x
+470.880 um on ASAP7. It contains sixteen copies of the hardened tile
+``fec_tile`` of 128.952 x 75.330 um and three fakeram7_256x256 SRAMs, which
+have no layout in the kit and only a typical Liberty view. Release 1.0 (run
+r15) had a macro of 556.308 x 463.590 um and a tile of 126.792 x 73.710 um.
+This revision adds the stand-back rule, which changes no port, clock or
+supply, and every pin keeps its order, edge and layer, with the pin files
+written for the new edges.
+
+The figures below were taken on the tile of run r21 and on r21's routed top
+through the ECO stage of commit d260ce0, the layout that a clean build of
+that commit is expected to give (runs/r21_release_1_1_third.rst). They are
+to be taken again on the release build.
 
 Views
 -----
@@ -103,26 +100,41 @@ clock        func         shift      relation
 Inside the macro 30 ps of setup and 10 ps of hold uncertainty are assumed on
 both clocks, so the chip's jitter and its skew against the DSP and the PCS
 must fit in them. The port budgets below count from the mean clock arrival
-at the top's registers, which the chip must balance against the registers of
-the DSP and the PCS. The mean below is that of the top's clk registers on
-the extracted final layout of run r14 (the flow's final clock report), and
-the Liberty views of r14 give the range from the pin to the earliest and the
-latest sink in their ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs (rising edge). The tiles' registers are clocked level with the top's
-(567 ps at SS and 320 ps at FF), and the exchange centre's 497 registers
-about 75 ps later at SS by design. The views' arcs leave out the SDC's 5%
-derates.
+at the top's own registers, which the chip must balance against the
+registers of the DSP and the PCS. The table gives that mean from sign-off's
+clock report with the SDC's 5% derates, and the range from the pin to the
+earliest and the latest sink in the Liberty views' ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs (rising edge), which leave the derates out.
 
 ====== ====== ============== ===================
-clock  corner mean (r14)     Liberty min to max
+clock  corner mean           Liberty min to max
 ====== ====== ============== ===================
-clk    SS     579.8 ps       455.7 to 629.9 ps
-clk    TT     not reported   361.0 to 492.0 ps
-clk    FF     330.7 ps       306.2 to 415.6 ps
-pclk   SS     not reported   88.2 to 105.0 ps
-pclk   TT     not reported   71.3 to 86.2 ps
-pclk   FF     not reported   61.1 to 75.5 ps
+clk    SS     539.0 ps       449.5 to 637.2 ps
+clk    TT     420.6 ps       356.8 to 500.7 ps
+clk    FF     353.4 ps       303.3 to 422.8 ps
+pclk   SS     139.3 ps       101.2 to 122.1 ps
+pclk   TT     104.3 ps       79.2 to 98.4 ps
+pclk   FF     85.4 ps        66.7 to 85.6 ps
 ====== ====== ============== ===================
+
+By group of sinks, from the flow's final clock report (late arrivals with
+derates, mean and range):
+
+================ ====== ======================== ========================
+group            sinks  SS                       FF
+================ ====== ======================== ========================
+tiles' clk pins  16     313.0 (301.5 to 334.5)   188.9 (180.2 to 206.7)
+SRAMs            3      503.5 (499.7 to 509.0)   297.0 (294.1 to 301.4)
+port registers   387    568.7 (546.9 to 586.0)   340.1 (322.2 to 361.7)
+north band       910    546.3 (522.3 to 579.5)   312.8 (299.5 to 341.3)
+exchange centre  497    654.5 (632.6 to 686.3)   367.8 (353.9 to 399.1)
+core             1,307  566.4 (533.6 to 598.0)   325.5 (307.2 to 357.6)
+================ ====== ======================== ========================
+
+A tile's registers come its own insertion after its clk pin, 242.3 ps at SS
+and 146.8 ps at FF on average (233.1 to 252.4 ps and 139.8 to 153.1 ps), so
+they are level with the top's registers. The SRAMs are clocked 40 ps early
+and the exchange centre 85 ps late at SS, by design.
 
 Port budgets
 ------------
@@ -182,7 +194,7 @@ offset by 25 um in x and y from VDD and 16 um pads. The drop analysis feeds
 each rail at the bumps over the macro. The static IR limit of 3% per rail is
 shared 0.5% to the tile and 2.5% to the top, so none of it is left for the
 chip's grid. The macro must be fed from bumps at that pitch directly over
-its M9 straps. On the current layouts the two drops add up to 1.56%.
+its M9 straps. On the current layouts the two drops add up to 1.52%.
 
 Power comes from the workload of the testbench on the final netlists at TT.
 The tile's activity is that of tile 0 in the same workload, and each tile
@@ -193,32 +205,33 @@ that sign-off adds. Figures that rest on the SRAMs are estimates.
 ============================================== =========== ==========
 part                                           power       run
 ============================================== =========== ==========
-fec_tile clock tree (buffers and clock gates)  2.60 mW     r09
-fec_tile registers                             2.95 mW     r09
-fec_tile logic                                 2.03 mW     r09
-fec_tile total                                 7.58 mW     r09
-16 tiles                                       121.29 mW   r09
-3 SRAMs, Liberty (estimate)                    8.63 mW     r13
-3 SRAMs, 6 mW each (estimate)                  18.00 mW    r13
-top clock tree (buffers and clock gates)       9.87 mW     r13
-top ingress                                    6.89 mW     r13
-top egress                                     2.17 mW     r13
-top exchange centre                            0.68 mW     r13
-top control and APB                            0.45 mW     r13
-top frame buffer wrappers                      0.35 mW     r13
-top repair, hold and port buffers              3.28 mW     r13
-baddeck_fec total (estimate)                   171.61 mW   r13
+fec_tile clock tree (buffers and clock gates)  2.68 mW     r21
+fec_tile registers                             2.97 mW     r21
+fec_tile logic                                 2.06 mW     r21
+fec_tile total                                 7.72 mW     r21
+16 tiles                                       123.50 mW   r21
+3 SRAMs, Liberty (estimate)                    8.60 mW     r21, ECO
+3 SRAMs, 6 mW each (estimate)                  18.00 mW    r21, ECO
+top clock tree (buffers and clock gates)       9.56 mW     r21, ECO
+top ingress                                    5.85 mW     r21, ECO
+top egress                                     2.09 mW     r21, ECO
+top exchange centre                            0.67 mW     r21, ECO
+top control and APB                            0.45 mW     r21, ECO
+top frame buffer wrappers                      0.52 mW     r21, ECO
+top repair, hold and port buffers              4.16 mW     r21, ECO
+baddeck_fec total (estimate)                   173.40 mW   r21, ECO
 ============================================== =========== ==========
 
-The top's clock tree takes about twice its share of r08 (5.22 mW), because
-the delay lines that level the register groups with the tiles' registers
-are about 790 BUFx12 stages.
+"r21, ECO" is r21's routed top through the ECO stage of d260ce0.
+The top's clock tree takes about twice its share of run r08 (5.22 mW),
+because the delay lines that level the register groups with the tiles'
+registers are 730 BUFx12 stages in r21.
 
 ============ =========== =========== ======
 level        IR limit    measured    run
 ============ =========== =========== ======
-fec_tile     0.5%        0.14%       r09
-baddeck_fec  2.5%        1.42%       r14
+fec_tile     0.5%        0.11%       r21
+baddeck_fec  2.5%        1.41%       r21, ECO
 ============ =========== =========== ======
 
 Both drops are estimates, since the SRAMs' power is.
@@ -231,13 +244,13 @@ Test
 bypassed, so rst_n and presetn reach the logic directly, and every clock gate
 is open while scan_en is 1. Chains 0 to 7 each run through part of the top's
 clk flops and then the four chains of tiles 2j and 2j + 1. The lengths come
-from the scan shift simulation of run r14.
+from the scan shift simulation of run r21.
 
 ====== ====== ======== ============== ===========
 chain  clock  flops    of the top's   inverting
 ====== ====== ======== ============== ===========
-0      clk    10,034   388            no
-1 to 7 clk    10,033   387            yes
+0      clk    10,292   388            no
+1 to 7 clk    10,291   387            yes
 8      pclk   83       83             yes
 ====== ====== ======== ============== ===========
 
@@ -246,7 +259,7 @@ Liberty against flat timing
 
 The top's Liberty arcs at the stream and APB ports were compared with flat
 timing of the same ports (``make port-arcs``). The flat session reads the
-merged netlist and SPEF of runs r14 and r09 and times each port as
+merged netlist and SPEF of the layout above and times each port as
 write_timing_model does: every port delay 0 from the edge at the clock pin,
 the SDC's derates and loads, no driver and no uncertainty. Setup and hold are
 the worst constraint at an input, and an output gives the view's one
@@ -256,31 +269,31 @@ clock-to-output, at 5 fF on ``m_axis_*`` and 10 fF elsewhere.
 ======================== ========= ========= ========= ========= =========
 ports                    check     SS view   SS flat   FF view   FF flat
 ======================== ========= ========= ========= ========= =========
-``s_axis_tdata``         setup     -122.0    -80.4     -171.3    -146.3
-``s_axis_tdata``         hold      390.9     424.4     269.3     290.7
-``s_axis_tuser``         setup     -121.0    -79.5     -169.5    -144.7
-``s_axis_tuser``         hold      405.8     438.4     275.5     296.8
-``s_axis_tvalid, tlast`` setup     -267.9    -230.2    -176.8    -151.7
-``s_axis_tvalid, tlast`` hold      364.3     397.3     261.9     284.0
-``m_axis_tdata``         latest    878.6     907.4     554.0     574.6
-``m_axis_tdata``         earliest  622.8     557.5     405.3     366.4
-``m_axis_tvalid, tlast`` latest    908.0     938.9     591.4     614.1
-``m_axis_tvalid, tlast`` earliest  805.2     727.5     527.9     475.8
-APB inputs               setup     230.4     249.8     130.4     143.5
-APB inputs               hold      -2.1      8.5       18.4      25.2
-APB outputs              latest    399.9     395.5     243.6     242.8
-APB outputs              earliest  246.1     194.9     139.7     116.5
+``s_axis_tdata``         setup     -166.1    -122.9    -201.5    -177.9
+``s_axis_tdata``         hold      421.9     453.7     295.5     318.0
+``s_axis_tuser``         setup     -165.6    -122.4    -203.1    -179.2
+``s_axis_tuser``         hold      414.5     447.9     281.8     305.0
+``s_axis_tvalid, tlast`` setup     -202.6    -165.2    -141.8    -117.0
+``s_axis_tvalid, tlast`` hold      365.5     401.2     244.5     268.6
+``m_axis_tdata``         latest    835.0     862.1     563.9     585.1
+``m_axis_tdata``         earliest  635.1     569.1     411.6     373.1
+``m_axis_tvalid, tlast`` latest    896.7     927.4     581.0     602.8
+``m_axis_tvalid, tlast`` earliest  801.6     724.4     537.4     482.9
+APB inputs               setup     261.9     284.4     138.3     151.7
+APB inputs               hold      13.8      24.2      25.7      33.4
+APB outputs              latest    427.8     423.2     246.6     246.3
+APB outputs              earliest  262.4     210.0     149.9     125.8
 ======================== ========= ========= ========= ========= =========
 
 Figures are in ps from the clock edge at the ``clk`` or ``pclk`` pin, the
 worst over the ports of each row. At every input the view is optimistic in
-both setup and hold, by 10 to 42 ps at SS and 6 to 26 ps at FF, port by port.
+both setup and hold, by 10 to 43 ps at SS and 6 to 27 ps at FF, port by port.
 write_timing_model leaves out the SDC's 5% derates: on r08's own netlist
 and SPEF, timing without them gave exactly the view's input constraints
-(not repeated on r14). The view's one clock-to-output arc is within
-31 ps of the latest flat clock-to-output, but 23 to 85 ps later than the
-earliest. The chip must therefore add these differences as margin at the
-macro's ports, and must not take the hold side of ``m_axis_*`` or of the APB
+(not repeated since). The view's one clock-to-output arc is within 31 ps of
+the latest flat clock-to-output, but 24 to 88 ps later than the earliest.
+The chip must therefore add these differences as margin at the macro's
+ports, and must not take the hold side of ``m_axis_*`` or of the APB
 outputs from the view's arc alone.
 
 Open items

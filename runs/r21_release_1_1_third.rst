@@ -215,5 +215,10 @@ this run's. The make's own stages have not built that database: a clean
 stages read the same inputs as here and repeated exactly from r20 to r21 at
 the tile and from a trial to this run at the top's tree and global route.
 
-Not done in this run: the top's release run, and the integration notes'
-figures. The release needs one clean ``make signoff`` of d260ce0 or later.
+The integration notes' figures (insertion, power by part, static drop,
+scan chain lengths, the Liberty arcs against flat timing) were taken on
+that database, its sign-off run and views made by hand from
+``flow/final_views.tcl``, and this run's tile.
+
+Not done in this run: the top's release run. The release needs one clean
+``make signoff`` of d260ce0 or later.

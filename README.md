@@ -139,8 +139,8 @@ Open, and listed in `signoff/pending`:
 Also not yet done:
 
 - release 1.1: one clean `make signoff` of d260ce0 or later, the top's
-  release run on that layout, and the integration notes' figures. The
-  tile's release run passes on r20 and r21.
+  release run on that layout, and the integration notes' figures taken
+  again on it. The tile's release run passes on r20 and r21.
 - the ECO stage's hold buffers (`ECO_HOLD=1`) have not been seen to finish
   at the top, and r21 needs none (back-end document, section ECO).
 - at a release run the tile's extra testbench cases do not count, and
@@ -149,8 +149,9 @@ Also not yet done:
 - both levels exceed their cell estimates (tile by 68%, top by 75%); the
   reasons are in the specification's section on the choice of CHIEN_P and
   in run r01.
-- the integration notes give the figures of release 1.0 (runs r09 and
-  r14), and r16 to r21 have not been characterized for them.
+- the integration notes give the figures of r21's tile and of r21's
+  routed top through the ECO stage of d260ce0, the layout that a clean
+  build of that commit is expected to give, and not yet of a release.
 - a second clean build of release 1.0 on another machine of the same kind
   passed both sign-offs but missed hold in flat timing by 5.0 ps at FF
   (s_axis_tuser[2] into ingress/in_flag[2]) where r15 read +0.5 ps. That
