@@ -154,8 +154,9 @@ puts "eco: $swaps clock buffers swapped for the scan heads"
 # earlier and the core's latest leaf 18.7 ps later than in r20, and the flat
 # skew at SS 2.3 ps over its bar. So the arrivals at SS, less the centre's
 # lead and the SRAMs' lag as the flat check takes them, are brought within
-# skew_window: the leaf at the wider end takes the faster or slower
-# threshold-voltage twin of its own stages, one at a time, nearest first.
+# skew_window: the leaf at the end farther from the mean takes the faster
+# or slower threshold-voltage twin of its own stages, one at a time,
+# nearest first.
 # A tile's registers count at its clk pin plus its own insertion.
 set skew_window 80.0
 set clock_script [open flow/clock_top.tcl]
@@ -207,7 +208,10 @@ proc leaf_spans {} {
 # the leaf and the stages that feed only it, nearest first
 proc own_stages {leaf} {
   set block [ord::get_db_block]
-  set inst [$block findInst $leaf]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $leaf]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $leaf"
+  }
   set stages [list $inst]
   while {1} {
     set input [$inst findITerm A]
