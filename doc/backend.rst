@@ -48,9 +48,11 @@ the flow never waits behind a check. The top's sign-off then runs beside
 the checks of the layout, with no other sign-off run. Beside those checks
 and another sign-off run, the top's sign-off was killed for memory in run
 r15, with 17.7 GB in its main process; without the second run the two ran
-side by side in run r20, by hand, in 94 and 62 minutes. The checks run at
-an out-of-memory score of 1000, so that the kernel takes them first: the
-make then fails, and the sign-off's result stands.
+side by side in run r20, by hand, and in run r21 in the make, where the
+sign-off took 62 minutes and the checks about 30, and the whole make 220
+minutes. The checks run at an out-of-memory score of 1000, so that the
+kernel takes them first: the make then fails, and the sign-off's result
+stands.
 
 Every stage runs at a fixed thread count: the tile at 8 threads through
 placement, 4 for the clock tree, global route and the stages after routing,
