@@ -48,9 +48,9 @@ the flow never waits behind a check. The top's sign-off then runs beside
 the checks of the layout, with no other sign-off run. Beside those checks
 and another sign-off run, the top's sign-off was killed for memory in run
 r15, with 17.7 GB in its main process; without the second run the two ran
-side by side in run r20, by hand, and in run r21 in the make, where the
-sign-off took 62 minutes and the checks about 30, and the whole make 220
-minutes. The checks run at an out-of-memory score of 1000, so that the
+side by side in run r20, by hand, and in runs r21 and r22 in the make,
+where the sign-off took 62 minutes and the checks about 30, and the whole
+make 220 and 204 minutes. The checks run at an out-of-memory score of 1000, so that the
 kernel takes them first: the make then fails, and the sign-off's result
 stands.
 
@@ -167,7 +167,8 @@ next. Between runs r20 and r21, with the same tree, the band's earliest
 leaf came 21.6 ps earlier and the core's latest leaf 18.7 ps later, and
 flat skew at SS went from 83.7 to 102.3 ps. On r21's routed database the
 window took the seven stages of that latest leaf to SLVT, and flat skew at
-SS came to 79.0 ps.
+SS came to 79.0 ps. Run r22, a clean build, routed r21's wires again and
+made the same seven swaps.
 
 ``flow/eco_hold.tcl`` then repairs hold the same way in reverse. Each cell
 of a path that misses hold, from the endpoint back to and including the
@@ -323,3 +324,11 @@ the global route stage, where it runs first in a new session on the tree
 database as written. There it mirrored the same cells in each of three
 sessions above. The placement stage also ends with ``optimize_mirroring``,
 and its output repeated in r15 at both levels, but no rerun tested it.
+
+Runs r21 and r22 are clean builds of commits f3f62dc and 25910fc, which
+differ in the ECO stage's scripts, in an optional argument of the stage
+loader that only the ECO stage uses, in one bad input of the flat check and
+in documents. r22 repeated r21 at every stage through routing: the tile's
+files and the top's routed SPEF are the same but for the SPEF's date line.
+r22's top ECO stage, at 12 threads, wrote the same final DEF as a trial of
+the same scripts on r21's routed database at 8 threads.

@@ -307,8 +307,8 @@ Bad inputs
 as running clk at 1.2 GHz, in func at SS. It then derates tile 8's clock leaf
 buffer by 8 in func at FF (``tests/cases/flat_skew_tile8_late.sdc``), which
 makes the tile's registers about 110 ps later, and passes only if the session
-fails on the skew bar at FF. On the merged design of run r21 after the skew
-window of the ECO stage the session read 184.5 ps. A derate of 4 (45 ps)
+fails on the skew bar at FF. On the merged design of run r22 (and of run
+r21 through the same ECO stage) the session read 184.5 ps. A derate of 4 (45 ps)
 read 123.9 ps on r17's merged design, but only 86.4 and 97.6 ps on those of
 r20 and r21, whose tiles were no longer among the latest sinks, so the
 check had stopped refusing it there.

@@ -10,10 +10,9 @@ This revision adds the stand-back rule, which changes no port, clock or
 supply, and every pin keeps its order, edge and layer, with the pin files
 written for the new edges.
 
-The figures below were taken on the tile of run r21 and on r21's routed top
-through the ECO stage of commit d260ce0, the layout that a clean build of
-that commit is expected to give (runs/r21_release_1_1_third.rst). They are
-to be taken again on the release build.
+This revision is release 1.1. Every figure below was taken on the layout
+of run r22, one ``make signoff`` from a clean checkout of commit 25910fc,
+in which both levels sign off (runs/r22_release_1_1.rst).
 
 Views
 -----
@@ -205,33 +204,32 @@ that sign-off adds. Figures that rest on the SRAMs are estimates.
 ============================================== =========== ==========
 part                                           power       run
 ============================================== =========== ==========
-fec_tile clock tree (buffers and clock gates)  2.68 mW     r21
-fec_tile registers                             2.97 mW     r21
-fec_tile logic                                 2.06 mW     r21
-fec_tile total                                 7.72 mW     r21
-16 tiles                                       123.50 mW   r21
-3 SRAMs, Liberty (estimate)                    8.60 mW     r21, ECO
-3 SRAMs, 6 mW each (estimate)                  18.00 mW    r21, ECO
-top clock tree (buffers and clock gates)       9.56 mW     r21, ECO
-top ingress                                    5.85 mW     r21, ECO
-top egress                                     2.09 mW     r21, ECO
-top exchange centre                            0.67 mW     r21, ECO
-top control and APB                            0.45 mW     r21, ECO
-top frame buffer wrappers                      0.52 mW     r21, ECO
-top repair, hold and port buffers              4.16 mW     r21, ECO
-baddeck_fec total (estimate)                   173.40 mW   r21, ECO
+fec_tile clock tree (buffers and clock gates)  2.68 mW     r22
+fec_tile registers                             2.97 mW     r22
+fec_tile logic                                 2.06 mW     r22
+fec_tile total                                 7.72 mW     r22
+16 tiles                                       123.50 mW   r22
+3 SRAMs, Liberty (estimate)                    8.60 mW     r22
+3 SRAMs, 6 mW each (estimate)                  18.00 mW    r22
+top clock tree (buffers and clock gates)       9.56 mW     r22
+top ingress                                    5.85 mW     r22
+top egress                                     2.09 mW     r22
+top exchange centre                            0.67 mW     r22
+top control and APB                            0.45 mW     r22
+top frame buffer wrappers                      0.52 mW     r22
+top repair, hold and port buffers              4.16 mW     r22
+baddeck_fec total (estimate)                   173.40 mW   r22
 ============================================== =========== ==========
 
-"r21, ECO" is r21's routed top through the ECO stage of d260ce0.
 The top's clock tree takes about twice its share of run r08 (5.22 mW),
 because the delay lines that level the register groups with the tiles'
-registers are 730 BUFx12 stages in r21.
+registers are 730 BUFx12 stages in r22.
 
 ============ =========== =========== ======
 level        IR limit    measured    run
 ============ =========== =========== ======
-fec_tile     0.5%        0.11%       r21
-baddeck_fec  2.5%        1.41%       r21, ECO
+fec_tile     0.5%        0.11%       r22
+baddeck_fec  2.5%        1.41%       r22
 ============ =========== =========== ======
 
 Both drops are estimates, since the SRAMs' power is.
@@ -244,7 +242,7 @@ Test
 bypassed, so rst_n and presetn reach the logic directly, and every clock gate
 is open while scan_en is 1. Chains 0 to 7 each run through part of the top's
 clk flops and then the four chains of tiles 2j and 2j + 1. The lengths come
-from the scan shift simulation of run r21.
+from the scan shift simulation of run r22.
 
 ====== ====== ======== ============== ===========
 chain  clock  flops    of the top's   inverting
@@ -299,16 +297,9 @@ outputs from the view's arc alone.
 Open items
 ----------
 
-Both levels sign off in run r15, one ``make signoff`` from a clean
-checkout, and the project's own checks pass on that layout. Both levels pass
-``signoff run --release`` on it, and it is release 1.0. It leaves open two
-faults of the decoding rule from the second review round (design review R14
-and R15).
-
-The current revision closes them with the stand-back rule and is not signed
-off. In run r21, one ``make signoff`` from a clean checkout, the tile signs
-off and passes its release run, and the top signs off. Flat timing meets
-hold, but its clock skew at SS is 102.3 ps against the 100 ps bar, listed
-in ``signoff/pending``, and the top has to be rebuilt from its ECO stage.
-The chip should integrate release 1.0 until the top is rebuilt and
-released.
+Release 1.1 is run r22 of commit 25910fc. Both levels sign off in it, the
+project's own checks pass on its layout, and both levels pass ``signoff run
+--release`` on it. The chip should integrate release 1.1. Release 1.0 (run
+r15, commit f6c8bbb) has the same ports, clocks, supplies and pin order in
+a smaller outline, and leaves open two faults of the decoding rule (design
+review R14 and R15), which release 1.1 closes with the stand-back rule.

@@ -37,6 +37,8 @@ r20 clean rebuild, tile       fec_tile    sign-off     +2.5     0.0       +10.7 
 r20 clean rebuild, top        baddeck_fec sign-off     +31.0    0.0       +0.6      0          0 / 0        8,315+22    546, 701   5,656 um2, 64.0% [1]_
 r21 clean rebuild, tile       fec_tile    sign-off     +2.5     0.0       +10.7     0          0 / 0        3,960+47    242        5,906 um2, 64.1%
 r21 clean rebuild, top        baddeck_fec sign-off     +12.0    0.0       +0.6      0          0 / 0        8,906+25    539, 690   5,699 um2, 64.0% [1]_
+r22 release 1.1, tile         fec_tile    sign-off     +2.5     0.0       +10.7     0          0 / 0        3,960+47    242        5,906 um2, 64.1%
+r22 release 1.1, top          baddeck_fec sign-off     +12.0    0.0       +1.3      0          0 / 0        8,906+25    539, 686   5,699 um2, 64.0% [1]_
 === ========================= =========== ============ ======== ========= ========= ========== ============ =========== ========== ====================
 
 Hold is the worst hold slack at FF. DRC gives the router's markers, then the
@@ -65,7 +67,10 @@ split again (runs/r20_release_1_1_second.rst); both levels sign off, and
 flat timing misses hold at FF by 7.1 ps. r21 is one ``make signoff`` from a
 clean checkout with the tile-output margin widened
 (runs/r21_release_1_1_third.rst); both levels sign off, flat timing meets
-hold at FF and misses its skew bar at SS by 2.3 ps.
+hold at FF and misses its skew bar at SS by 2.3 ps. r22 is one ``make
+signoff`` from a clean checkout with the ECO stage's skew window
+(runs/r22_release_1_1.rst); it repeats r21 through routing, both levels
+sign off, every project check passes, and it is release 1.1.
 "not kept" marks a figure whose log was
 overwritten by a later run.
 

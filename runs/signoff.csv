@@ -7,10 +7,10 @@ baddeck_fec,core_area_um2,264905
 baddeck_fec,die_area_um2,266023
 baddeck_fec,excepted_endpoints,1488
 baddeck_fec,exceptions,8
-baddeck_fec,hold_slack_ns,0.000567
+baddeck_fec,hold_slack_ns,0.001325
 baddeck_fec,max_delays_ns,1
 baddeck_fec,period_ns,1
-baddeck_fec,power_mw,173.38
+baddeck_fec,power_mw,173.403
 baddeck_fec,setup_slack_ns,0.012017
 baddeck_fec,synth_cells,28027
 baddeck_fec,timed_endpoints,17081
