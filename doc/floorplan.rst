@@ -390,7 +390,11 @@ balance are in the run records of r12 and r13. Run r17 on r11's excess
 figures left the port registers and the centre 43 ps, almost two stages,
 ahead of their aims at SS once extracted. Run r18, on the new die and on
 r17's figures, brought every group to within 13 ps of its aim, about half
-a stage (run record r18, section Top).
+a stage (run record r18, section Top). In release 1.1 (run r22), with the
+tiles' registers at 555.3 ps at SS (their pins' mean of 313.0 ps and the
+tile's own 242.3 ps), the extracted groups land within 15 ps of their aims:
+the SRAM pins 11.8 ps early, the band 9.0 ps early, and the core, the port
+registers and the centre 11.1, 13.4 and 14.2 ps late.
 
 The flat check's skew bar is derived from this structure. Registers that
 share a group lie within the port-register bar of 50 ps of each other, and
