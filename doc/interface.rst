@@ -43,11 +43,13 @@ Streams
 -------
 
 A word is accepted in each cycle in which ``s_axis_tvalid`` is 1 and the core
-is out of reset. The source may insert idle cycles anywhere. A frame is 255
-words with TLAST on the last. A frame whose TLAST comes early or is missing is
-dropped whole and counted in FRAME_ERRORS, and the ingress realigns at the
-next TLAST. After a core reset the ingress drops words up to and including the
-first one with TLAST.
+is out of reset. A word on s_axis in the cycle in which rst_n rises or in the
+next is dropped, one two cycles after it may be dropped, and words from three
+cycles after it on are accepted. The source may insert idle cycles anywhere. A
+frame is 255 words with TLAST on the last. A frame whose TLAST comes early or
+is missing is dropped whole and counted in FRAME_ERRORS, and the ingress
+realigns at the next TLAST. After a core reset the ingress drops words up to
+and including the first one with TLAST.
 
 The corrected frame leaves as 255 consecutive words. If the last input word is
 on ``s_axis`` in cycle T - 1 (taken into the input register at the edge that
@@ -61,8 +63,8 @@ Registers
 ---------
 
 The APB slave decodes ``paddr[11:0]``. Every access crosses into the clk
-domain and back, so PREADY comes several pclk cycles after the access phase
-starts. Reads have no side effects.
+domain and back, so an access has 4 wait states at the rated clocks. Reads have
+no side effects.
 
 ======= ================== ====== ============ ===========================================
 offset  name               access reset        contents
@@ -70,9 +72,10 @@ offset  name               access reset        contents
 0x000   ID                 RO     0xBADDEC01   block identifier
 0x004   CONTROL            RW     0x00000004   [2:0] PASSES: pass limit per frame; 0 sends
                                                the hard decisions unchanged, values above
-                                               4 act as 4. Other bits read 0.
+                                               4 act as 4. PASSES reads back as written.
+                                               Other bits read 0.
 0x008   STATUS             RO     0x00000000   [0] ALIGNED: the ingress is aligned (not
-                                               hunting)
+                                               hunting). Other bits read 0.
 0x010   FRAMES             RO     0            good frames received
 0x014   FRAME_ERRORS       RO     0            frames dropped for a misplaced or missing
                                                TLAST
@@ -96,8 +99,11 @@ read-only register, an access to any other offset, and an access whose
 ``paddr[1:0]`` is not 0 complete with PSLVERR and change nothing; a read
 returns 0 with the error.
 
-An access while the core is in reset completes with PSLVERR and changes
-nothing. While presetn is low PREADY is 0.
+An access whose first access cycle ends while rst_n is low completes with
+PSLVERR and changes nothing, and one whose first access cycle ends after rst_n
+rises is performed. Within two clk cycles of rst_n rising either can happen.
+While presetn is low PREADY is 0. An access that starts before the slave leaves
+reset, up to three pclk edges after presetn rises, waits and is then performed.
 
 Where requests meet
 -------------------

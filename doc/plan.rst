@@ -267,10 +267,10 @@ In cycle k the result is discarded if it failed, if the tracker overflowed, if
 a tracked round is not among the result's flips, or if the flip list has no
 room for the flips that remain after the drops below. Otherwise it commits. The
 actions that flip a tracked round are dropped, since the other end has already
-made those flips. The actions that flip a *held* round, one on which the
-component stands back at the start of cycle k (see Stand-back), are dropped
-too, since the other end of that bit decides it. A round can be both. Then, at
-the end of cycle k:
+made those flips. A *held* round is one that the result flips and on which the
+component stands back at the start of cycle k (see Stand-back). The actions
+that flip a held round are dropped too, since the other end of that bit decides
+it. A round can be both tracked and held. Then, at the end of cycle k:
 
 * S1, S3 and P take every remaining flip (S1 ^= d, S3 ^= d^3, P ^= 1);
 * every erasure slot is cleared;
@@ -495,8 +495,9 @@ taken at the end of window cycle ``WINDOW`` - 1 and again at the end of cycle
 cycle, which is made one cycle after the commit. There is no bank select. When
 the flip request input register holds round d in cycle c, the flip bits output
 register holds, in cycle c + 1, for each local index x, whether d is in x's
-flip list after every commit of the window. In window cycle ``WINDOW`` the
-copy does not yet hold that last write, so the lookup applies its toggles.
+flip list after every commit of the window. After a cycle without a request,
+``flip_bits`` is 0. In window cycle ``WINDOW`` the copy does not yet hold that
+last write, so the lookup applies its toggles.
 
 Failed components
 ~~~~~~~~~~~~~~~~~
@@ -518,7 +519,8 @@ from the grant register in the centre and is used as it arrives. The static
 inputs ``tile_index`` and ``pass_limit`` are registered too. ``pass_limit`` is
 sampled when the decode bank is loaded. The test inputs are not registered:
 ``scan_en`` goes to the clock gates and the scan flops, ``scan_in`` to the
-first flop of each chain, and ``test_mode`` is not read inside the tile.
+first flop of each chain, and ``test_mode`` is not read inside the tile. The
+tile is specified only for inputs as the top drives them.
 
 ====================== ===== ====== ===============================================
 port                   dir   width  function
@@ -623,11 +625,12 @@ last output word               T + 514
 The bounds, for back-to-back frames (T of frame n + 1 is at least T + 255):
 
 * Flips of word 0 must be final when read: T + 5 + W <= T + 255, so W <= 250.
-* Frame n + 2 clears frame n's flip-list bank at the end of T + 514 at the
-  earliest, and frame n's last flip request is in T + 509.
+* Frame n + 1 copies its flip lists into the egress bank at the end of
+  T + 509 at the earliest. That is the cycle of frame n's last flip request,
+  whose lookup reads the bank before the copy.
 * Frame n + 3 first writes frame n's SRAM in cycle T + 512. Frame n's last read
   is presented in cycle T + L + 248 at the latest, which needs L <= 263.
-* Frame n + 1 loads the other decode bank, and its window starts at T + 260,
+* Frame n + 1 loads the decode bank, and its window starts at T + 260,
   after frame n's exchange is emptied at T + 254.
 
 Counted from the cycle in which the last word is on s_axis to the cycle in
@@ -651,6 +654,8 @@ clk          clk     1.0 ns (func), 10 ns      everything but the APB slave
                      (shift)
 pclk         pclk    10 ns                     APB slave; asynchronous to clk
 ============ ======= ========================= ===================================
+
+``pclk`` may be stopped, since the clk domain does not need it.
 
 APB crossing
 ~~~~~~~~~~~~
@@ -775,6 +780,9 @@ QUEUE_DEPTH        16     exchange messages queued in one tile
 WINDOW             250    decode window
 LATENCY            260    last word in to first word out
 ================== ====== ===================================================
+
+``fec_tile`` takes ``CHIEN_P`` as its parameter ``CHIEN_LANES``, and derives
+its Chien cycles, issue interval and decode latency from it.
 
 Size and the choice of CHIEN_P
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
