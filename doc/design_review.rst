@@ -461,10 +461,10 @@ out with it in runs r16 and r17.
        97, neither lists it afterwards, and the bit stays wrong. 10 of the
        16 wrong bits at E = 40 (seeds 10000 to 10599) were of this kind.
      - medium
-     - A commit drops the flip of every held round, one on which the
-       component stands back at the start of its commit cycle, as it drops a
-       tracked round, and keeps the stand-back bits of those rounds while it
-       clears the others. A result left with no action still commits. Seed
+     - A commit drops the flip of every held round, one that the result
+       flips and on which the component stands back at the start of its
+       commit cycle, as it drops a tracked round, and keeps the stand-back
+       bits of those rounds while it clears the others. A result left with no action still commits. Seed
        10005 ends correct: 186 holds 0xdf at its commit in cycle 97, and
        101's second flip ends the stand-back in cycle 98. Against the rule of
        R14 and R15, seeds 10000 to 10599 at E = 40 end with 6 wrong bits in 4
