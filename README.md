@@ -68,9 +68,10 @@ project's own checks (doc/checks.rst), and release 1.1.
 
 The stand-back rule (design specification, section Stand-back) adds a
 stand-back bit to each flip-list entry and a retry bit to each component,
-and holds the rounds that a component stands back on at its commit. In the
-reference model it leaves 6 wrong bits in 4 of 600 random frames of 40
-errors, against 31 bits in 27 under the rule of release 1.0. It added 1,694
+and at a component's commit holds the rounds that the result flips and on
+which the component stands back. In the reference model it leaves 6 wrong
+bits in 4 of 600 random frames of 40 errors, against 31 bits in 27 under
+the rule of release 1.0. It added 1,694
 cells and 129 flops to the tile (4% of its cell area). Runs r16 and r17
 laid it out in the outlines frozen before it (runs/r16_r17_standback_rule.rst),
 where the tile placed at 61.6%. Run r18 sized both outlines again at 58%,
